@@ -1,0 +1,901 @@
+=========================
+Titawin-ACM specification
+=========================
+
+Titawin-ACM correlates one subband of the 256-element station stream into the
+2,056 covariance entries that its instance owns, forms the per-element sums of
+a least-squares gain update against a weighted sky model, and reads the
+entries out corrected by the inverse gains. It is hardened once as an ASAP7
+macro and arrayed 16 times on the chip. The design is one flat level with top
+module ``acm``, and nothing inside it is hardened separately. Its ports,
+registers, commands and number formats are specified in Titawin-ACM ports and
+registers.
+
+Block structure
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 60 16
+
+   * - Module
+     - Contents
+     - Clock
+   * - ``acm``
+     - Reset synchronizers, the units below, scan ports
+     - both
+   * - ``acm_stream_pass``
+     - Three pass-through stages without reset, capture stage exported to the
+       integrator
+     - ``core_clk``
+   * - ``acm_registers``
+     - Register file, cfg side of the command channel, status and span
+       receivers
+     - ``cfg_clk``
+   * - ``acm_core_control``
+     - Command decode, operation state, status flags, span sender
+     - ``core_clk``
+   * - ``acm_integrator``
+     - ``acm_capture``, ``acm_sample_store`` (``u_store0``, ``u_store1``),
+       ``acm_pass_sequencer``, ``acm_operand_tiles``, LANES × ``acm_lane``,
+       ``acm_crossbar``, four ``acm_bank`` (``u_bank0`` to ``u_bank3``, each
+       with its SRAM and read-modify-write unit)
+     - ``core_clk``
+   * - ``acm_calibrator``
+     - ``acm_solve`` with ``u_sums``, ``acm_correct``,
+       ``acm_coefficient_store`` (``u_model``, ``u_gains`` and the window
+       port), ``acm_result_port``, arithmetic helpers
+     - ``core_clk``
+
+SRAMs sit behind ``acm_sram_256x128`` and ``acm_sram_256x64``, clock gates
+behind ``acm_clock_gate``, synchronizers behind ``acm_sync`` and reset
+synchronizers behind ``acm_reset_sync``. An SRAM wrapper takes
+request, write, address and write data in cycle n and gives read data in cycle
+n+3, with a register on each macro input and output. Its read data holds
+until the next read.
+
+Strip map
+---------
+
+A 256-element array has 256 × 257 / 2 = 32,896 unique entries. With the
+elements in 32 groups of eight, they split into 32 diagonal blocks of 36
+entries (eight autocorrelations and 28 cross entries inside a group) and one
+strip per group g, which holds rows 8g to 8g+7 against columns 8g+8 to 255,
+that is 8 (248 − 8g) entries. Instance k takes groups a = k and b = 31 − k.
+Its strips have 248 − 8k and 8k columns, 248 in all, so each instance owns
+72 + 8 × 248 = 2,056 entries in 1,024 bank words (2,048 slots of 64 bits) for
+any k, and the 16 instances cover each entry once.
+
+.. list-table:: Strip map by instance
+   :header-rows: 1
+
+   * - k
+     - a
+     - b
+     - Strip a columns
+     - Strip b columns
+     - Last word of strip a
+     - Untouched elements
+     - Most entries on one element
+   * - 0
+     - 0
+     - 31
+     - 248
+     - 0
+     - 1,023
+     - none
+     - 256
+   * - 1
+     - 1
+     - 30
+     - 240
+     - 8
+     - 991
+     - 0 to 7
+     - 248
+   * - 2
+     - 2
+     - 29
+     - 232
+     - 16
+     - 959
+     - 0 to 15
+     - 240
+   * - 3
+     - 3
+     - 28
+     - 224
+     - 24
+     - 927
+     - 0 to 23
+     - 232
+   * - 4
+     - 4
+     - 27
+     - 216
+     - 32
+     - 895
+     - 0 to 31
+     - 224
+   * - 5
+     - 5
+     - 26
+     - 208
+     - 40
+     - 863
+     - 0 to 39
+     - 216
+   * - 6
+     - 6
+     - 25
+     - 200
+     - 48
+     - 831
+     - 0 to 47
+     - 208
+   * - 7
+     - 7
+     - 24
+     - 192
+     - 56
+     - 799
+     - 0 to 55
+     - 200
+   * - 8
+     - 8
+     - 23
+     - 184
+     - 64
+     - 767
+     - 0 to 63
+     - 192
+   * - 9
+     - 9
+     - 22
+     - 176
+     - 72
+     - 735
+     - 0 to 71
+     - 184
+   * - 10
+     - 10
+     - 21
+     - 168
+     - 80
+     - 703
+     - 0 to 79
+     - 176
+   * - 11
+     - 11
+     - 20
+     - 160
+     - 88
+     - 671
+     - 0 to 87
+     - 168
+   * - 12
+     - 12
+     - 19
+     - 152
+     - 96
+     - 639
+     - 0 to 95
+     - 160
+   * - 13
+     - 13
+     - 18
+     - 144
+     - 104
+     - 607
+     - 0 to 103
+     - 152
+   * - 14
+     - 14
+     - 17
+     - 136
+     - 112
+     - 575
+     - 0 to 111
+     - 144
+   * - 15
+     - 15
+     - 16
+     - 128
+     - 120
+     - 543
+     - 0 to 119
+     - 136
+
+The most entries on one element, 256 − 8k, fall on each row element of group
+a (one autocorrelation, seven cross entries inside the group and one entry per
+column of strip a). A column element has at most 16. The worst case for the
+solve sums is therefore 256 contributions, at k = 0.
+
+Data path
+---------
+
+Pass-through and capture
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stream passes three registers: a capture stage within a few microns of the
+west pins, a middle stage halfway across, and a forward stage at the east pins.
+They have no reset, so a reset of one instance does not cut the stream for the
+instances after it or for the beamformer. The fixed latency of three cycles
+leaves no room for another stage, and each of the two hops across the block
+has a full cycle for about 80 um of wire.
+
+The capture reads the capture stage. It takes beats whose tag equals the
+latched band, pairs beats 2g and 2g+1 into one 128-bit word, and writes word
+(t, g) of the fill buffer at address {t[2:0], g[4:0]}, where t is the sample's
+place in the block. The store sees at most one write every two cycles, and
+always a whole word, so it needs no write mask.
+
+Sample store
+~~~~~~~~~~~~
+
+Two 256x128 buffers alternate. A word holds elements 8g to 8g+7 at time t,
+element 8g+n in bits 16n+15 to 16n with I in the low byte, so one buffer holds
+one block of eight samples. The capture fills one buffer while the lanes read
+the other, and a full buffer is handed to the lanes when they are idle.
+
+Pass schedule
+~~~~~~~~~~~~~
+
+``LANES`` lanes run in lockstep. A slot is eight cycles, and slot s gives entry
+s × LANES + l to lane l. In cycle t of a slot each lane multiplies sample t of
+its row element by the conjugate of sample t of its column element, and at the
+end of the slot all lanes dump together. A pass issues ceil(2,056 / LANES)
+slots with no idle slot.
+
+.. list-table:: Pass by lane count
+   :header-rows: 1
+
+   * - LANES
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+     - 12
+   * - Slots
+     - 294
+     - 257
+     - 229
+     - 206
+     - 187
+     - 172
+   * - Idle lanes in the final slot
+     - 2
+     - 0
+     - 5
+     - 4
+     - 1
+     - 8
+   * - Issue span (cycles)
+     - 2,352
+     - 2,056
+     - 1,832
+     - 1,648
+     - 1,496
+     - 1,376
+   * - Margin to a block period of 2,560 cycles
+     - 208
+     - 504
+     - 728
+     - 912
+     - 1,064
+     - 1,184
+   * - Words split across two slots
+     - 148
+     - 0
+     - 114
+     - 0
+     - 93
+     - 0
+   * - Most words to one bank in a slot
+     - 1
+     - 1
+     - 2
+     - 2
+     - 2
+     - 2
+
+The issue span is what SPAN reports. Pipeline fill and drain add a few cycles
+to each pass and are not counted.
+
+Operand supply
+~~~~~~~~~~~~~~
+
+Two row tiles hold groups a and b and a column tile holds the current column
+group, each as eight 128-bit words (1,024 bits, one per time t). The sample
+store is read at most once a cycle. In the slot where a group is first needed,
+word (t, group) is read in cycle t, used directly by the lanes that need it,
+and shifted into its tile. Row tile A fills in slot 0 and row tile B in the
+slot that issues entry 36, and neither slot needs any other group. A slot of at
+most 12 entries spans at most three columns and so at most two column groups.
+The older one is in the column tile and a new one is read directly.
+Over all values of k and all lane counts from 7 to 12, no slot needs more
+than one direct read, and no lane uses a tile word before it is loaded.
+
+Lanes
+~~~~~
+
+Each lane forms the four 8 × 8 products of one complex multiply in one stage
+and accumulates real and imaginary parts of 20 bits. One sample adds at most
+2 × 128 × 128 = 32,768 to a part (both elements at −128 − 128j), so eight
+samples stay within 262,144 = 2^18, which needs 20 bits signed. The two
+products of a part and the running sum are added in carry-save form and
+resolved by one 20-bit carry-propagate add (the memo on cyclic segmented
+parallel prefix, sections 2 and 7).
+
+Crossbar and banks
+~~~~~~~~~~~~~~~~~~
+
+In issue order, two cross entries share one 128-bit word and four
+autocorrelations share one word (two to each 64-bit slot). The word number w
+runs from 0 to 1,023, its bank is w mod 4 and its address w div 4. At eight
+lanes a slot dumps four consecutive words, one to each bank.
+
+.. list-table:: Bank word fields, 32-bit two's complement
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Bits
+     - Cross entries
+     - Autocorrelations
+   * - 31:0
+     - position 0, real
+     - position 0
+   * - 63:32
+     - position 0, imaginary
+     - position 1
+   * - 95:64
+     - position 1, real
+     - position 2
+   * - 127:96
+     - position 1, imaginary
+     - position 3
+
+An entry reaches at most 4,096 × 262,144 = 2^30 after 32,768 samples, which
+needs 32 bits signed, so the entries are exact over the longest integration.
+
+Each bank has a read-modify-write unit at its macro pins and a queue of two
+words for the lane counts that put two words into one bank in a slot. A word is
+always written whole, either from a read of it or from a complete set of its
+dumps. In the first block of an integration the dumps replace rather than add,
+and a word whose dumps are split across two slots is read and merged in both,
+so the half not yet dumped keeps whatever the read returned until the slot that
+dumps it. The read-modify-write issues its write at most four cycles after its
+read, so the second read of a split word, eight cycles after the first, sees
+the first write.
+
+Solve
+~~~~~
+
+One pass reads each bank word with its sky model bytes and gains and adds each
+entry's contributions (Titawin-ACM ports and registers, section Solve). The
+solve walks the diagonal block of group a, strip a, the diagonal block of group
+b and strip b, so eight row accumulators and one column accumulator sit in
+registers. The sums memory ``u_sums`` sees one access per column and eight at
+the end of each strip, 264 in a pass. Group a's elements are touched only in
+strip a and its diagonal block, the columns of strip b are also columns of
+strip a, and group b's elements are columns of strip a. An access in strip a
+is therefore the first for its element and writes, and an access after strip a
+reads, adds and writes. Elements 0 to 8k − 1 are not accessed and are sent as
+zero. When the pass ends, the sums leave element by element through the result
+port.
+
+.. list-table:: Solve widths
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - Quantity
+     - Worst case
+     - Bits
+   * - R = S(entry), per part
+     - −32,768 to 32,767
+     - 16
+   * - X = R × conj(M), per part
+     - \|X\| ≤ 32,768√2 × 128√2 = 2^23
+     - 25
+   * - One N contribution, per part
+     - \|X\| × \|g\| / 2^14 ≤ 2^23 × 2^15.5 / 2^14 = 2^24.5
+     - 26
+   * - One D contribution
+     - 2^15 × 2^31 / 2^28 = 2^18
+     - 20
+   * - N after 256 contributions
+     - below 2^32.5
+     - 34
+   * - D after 256 contributions
+     - at most 2^26
+     - 28
+
+The sums are held in 40 bits, which leaves more than six bits of margin over
+the worst case, so the wrap that the 40-bit format allows does not occur.
+Multiplies wider than 8 × 8 are split into registered partial products, and
+each product gets a separate stage before its rounding. The row and column
+accumulators take a contribution in carry-save form and resolve it with one
+40-bit add, as the lanes do (the memo on cyclic segmented parallel prefix,
+section 7).
+
+Correction and readout
+~~~~~~~~~~~~~~~~~~~~~~
+
+A readout walks the entries in issue order. The inverse gains of the eight row
+elements are held in registers, and the column element's gain is read once per
+column. R × h_p is at most 2^31 per part, so Y = rne(R × h_p, 14) needs 19 bits
+and is not saturated. Y × conj(h_q) is at most 2^32.5, and after rounding by 14
+bits it is saturated to 16-bit I and Q. Two corrected entries make one result
+beat.
+
+Result port
+~~~~~~~~~~~
+
+A read that feeds the result port (banks, gains, sums) is issued only against
+a free place in the output buffer, which holds all reads in flight.
+A stall therefore stops the reads at their source, and no word waiting at a
+macro output is lost or read twice. The last two places of the buffer are
+flops at the north pins. ``res_ready`` only loads flop enables, and
+``res_valid`` comes from a flop ANDed with the synchronized core reset, whose
+fall follows ``core_rst_n`` without a clock edge.
+
+Registers and core control
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register file, the cfg side of the command channel and the status and span
+receivers run on ``cfg_clk``. The core control decodes commands, holds the
+operation state and the status flags, starts and stops the integrator and the
+calibrator, and routes window requests to the coefficient store after checking
+the refusal rules.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 18 32 15 15
+
+   * - Instance
+     - Macro
+     - Word
+     - Written by
+     - Read by
+   * - ``u_store0``, ``u_store1``
+     - ``fakeram_256x128``
+     - Eight elements at one time t
+     - capture
+     - lanes, through the tiles
+   * - ``u_bank0`` to ``u_bank3``
+     - ``fakeram_256x128``
+     - Two cross entries or four autocorrelations
+     - read-modify-write units
+     - solve, readout
+   * - ``u_model``
+     - ``fakeram_256x128``
+     - Sky model bytes of bank address m, bytes 4b to 4b+3 for bank b
+     - register window
+     - solve
+   * - ``u_sums``
+     - ``fakeram_256x128``
+     - One element: N real in bits 39:0, N imaginary in 79:40, D in 119:80,
+       bits 127:120 unused
+     - solve
+     - result port
+   * - ``u_gains``
+     - ``fakeram_256x64``
+     - One element: g I, g Q, h I, h Q in Q1.14
+     - register window
+     - solve, readout
+
+The kit's SRAM views are characterized at the typical corner only, so their
+arcs are derated by 10% at all corners. The clock-to-output is then about
+240 ps and setup and hold about 55 ps. Figures below that rest on these
+views are estimates.
+
+Clocks and crossings
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``core_clk``
+     - ``cfg_clk``
+     - ``scan_en``
+   * - func
+     - 1.0 ns
+     - 10 ns, asynchronous
+     - 0
+   * - shift
+     - 10 ns
+     - 10 ns
+     - 1
+
+``core_clk`` drives everything but the register file and its half of the
+crossings, which run on ``cfg_clk``. All flops are clocked on the rising edge.
+
+.. list-table:: Crossings
+   :header-rows: 1
+   :widths: 26 14 60
+
+   * - Signal
+     - Direction
+     - Method
+   * - Command and window request
+     - cfg to core
+     - Four-phase request and acknowledge through ``acm_sync``. The opcode,
+       configuration words and window fields sit in cfg registers that do not
+       change while the request is up. The core takes a request only on a
+       rising edge of the synchronized request, and its edge detector resets
+       to 1, so a request left high across a core reset is not taken.
+   * - Acknowledge, refused bit, window read data
+     - core to cfg
+     - The acknowledge through ``acm_sync``. The refused bit and the 128-bit
+       read data sit in holding registers without reset, stable while the
+       acknowledge is high. The cfg side raises a new request only once the
+       synchronized acknowledge is low, and gives up a waiting request as
+       refused when it sees the core in reset.
+   * - Status bits 0 to 7, core in reset
+     - core to cfg
+     - One ``acm_sync`` per bit.
+   * - Issue span
+     - core to cfg
+     - Holding register without reset, loaded only while no transfer runs, and
+       a four-phase handshake. The cfg register loads when the synchronized
+       request rises, and the cfg acknowledge follows the synchronized
+       request, so a transfer cut by a cfg reset is loaded again after it.
+
+Registers that carry data across a crossing have no reset, so a reset of
+either side cannot tear a word that the other side is sampling. Passes are at
+least 1,376 cycles apart, and a span transfer takes under 100 core cycles, so
+no span is skipped. Crossing paths are bounded to one ``core_clk`` period
+rather than cut, so that held data settles before the synchronized request can
+sample it.
+
+Resets
+------
+
+Each reset asserts asynchronously and is released through a two-stage
+``acm_reset_sync``. The logic behind it resets synchronously from the
+synchronizer output, because the kit's scan flops have no asynchronous reset,
+and the synchronizers are the only asynchronous flops. Data registers have no
+reset unless the function needs one. ``res_valid`` and ``reg_ack`` are also
+forced low by the synchronizer output, which falls with the pin, so no
+handshake completes in the cycles before the first edge.
+
+The minimum pulse of eight ``cfg_clk`` cycles lets the other domain see each
+reset through its two-flop synchronizer (at most three cycles of 10 ns) and
+lets a command handshake cut by a cfg reset drain before the release, since
+the request falls on the first edge and the acknowledge follows within about
+four ``cfg_clk`` cycles. What a reset of each domain alone does at the ports is
+specified in Titawin-ACM ports and registers, section Resets.
+
+Clock gating
+------------
+
+Each register group with an enable is gated through ``acm_clock_gate``, one
+gate per enable group, built on the kit's integrated clock gate with its test
+enable on ``scan_en``. A single control flop may use a plain enable instead.
+A gate is forced open while its domain's reset is asserted, so that a gated
+register still sees the edges that reset it. Registers without reset that must
+keep their values through a reset are the exception (the configuration and
+window registers and the holding registers of the crossings). Their gates stay
+shut and their enables are masked while the reset is asserted, because an open
+gate would load them with whatever their inputs carry, and a reset edge could
+change a word that the other side is sampling.
+
+Scan
+----
+
+All flops except the reset synchronizers are scanned. The first synthesis is
+estimated at 8,100 flops, about 260 of them on ``cfg_clk``. Eight chains are
+stitched by location after the first global placement, seven on ``core_clk``
+of about 1,120 flops each and one on ``cfg_clk``, so no chain crosses domains.
+Chain c runs from ``scan_in[c]`` to ``scan_out[c]``, and each scan pin pair
+sits on the north edge above the strip of the block that its chain covers. In
+shift mode both clocks run at 100 MHz, and a full load takes about 1,120
+cycles, or 11.2 us. A short simulation shifts a pattern through each chain.
+
+Timing
+------
+
+Setup is judged at SS (0.63 V, 100 C) and hold at SS and FF (0.77 V, 0 C),
+with 5% on-chip variation, 30 ps of setup uncertainty and 8 ps of hold
+uncertainty. Port budgets count from the mean clock arrival at the port
+registers, so the insertion delay cancels across the hop between two identical
+instances. The port registers must therefore sit within 50 ps (5% of the
+period) of their clock's mean arrival.
+
+.. list-table:: Port budgets
+   :header-rows: 1
+   :widths: 22 18 18 42
+
+   * - Ports
+     - Outside
+     - Inside
+     - Use
+   * - ``stream_in_*``
+     - 650 ps
+     - 320 ps
+     - Pin to capture flop, with setup and variation
+   * - ``stream_out_*``
+     - 650 ps
+     - 320 ps
+     - Forward flop clock-to-output and output buffer
+   * - ``res_*``
+     - 450 ps
+     - 520 ps
+     - Output flops, ``res_ready`` into flop enables only
+   * - ``reg_*``
+     - 4 ns
+     - about 6 ns
+     - Register file on ``cfg_clk``
+   * - ``scan_*``
+     - 40% of the period
+     - 60% less 30 ps
+     - First and last flop of each chain
+
+Inside is the period less the outside delay and 30 ps of uncertainty (1,000 −
+650 − 30 = 320 ps for the stream). Across a hop the budgets close exactly:
+320 ps in the first instance, 300 ps of repeated channel, 320 ps in the second
+instance and 2 × 30 ps of uncertainty make 1,000 ps. The 350 ps that each
+neighbor keeps is its 320 ps plus its uncertainty. Both stream budgets are met
+only with the capture and forward flops at their edges.
+
+Each SRAM input is driven from a flop and each output is captured in a flop
+at the macro pins, so an SRAM path is one macro delay and a short wire. At FF
+a pin flop's clock-to-output (about 43 ps) does not cover the macro's derated
+55 ps hold plus 8 ps of uncertainty. Each SRAM clock is therefore planned to
+arrive 20 to 40 ps before its pin flops' clock, inside the skew limit, which
+leaves 0 to 20 ps of hold slack before any wire delay instead of delay buffers
+on about 1,300 macro inputs. With the clock 40 ps early, the input side keeps
+1,000 − 40 − 55 − 30 = 875 ps for the pin flop and its wire, and the output
+side gains the 40 ps on top of the 1,000 − 240 − 30 = 730 ps left after the
+macro. These SRAM figures are estimates.
+
+A pipeline stage holds at most about an 8 × 8 multiply, a 40-bit add, or a 4:1
+mux level with a short add. The lane multiply, the lane accumulation, the bank
+add and each solve and correction multiply get separate stages.
+
+The constraints carry these exceptions, each with its reason:
+
+* The reset pins have no launching clock. Their assertion must reach the
+  synchronizers and the outputs it forces low within one ``core_clk`` period,
+  and their release is the synchronizers' job, so they carry a maximum delay
+  and no hold check.
+* Paths between ``core_clk`` and ``cfg_clk`` carry a maximum delay of one
+  ``core_clk`` period and no hold check (section Clocks and crossings).
+* ``scan_en`` is held at 0 in the func mode, where it is static.
+
+Floorplan
+---------
+
+The outline is a rectangle whose north-south edge is 1.4 times its east-west
+edge, sized for 52% utilization of cells and macros over the core. The
+floorplan script derives it from the synthesized area and holds no fixed size.
+The first estimate is 7,450 um² of cells (8,100 scan flops alone take
+2,950 um²) and 11,938 um² of macros (eight 16.72 × 84 um macros and one
+16.72 × 42 um macro). The core then needs 19,388 / 0.52 = 37,280 um², which at
+1.4 to 1 is about 164 um wide and 229 um tall. The die adds about 1 um on each
+side.
+
+Macros stand upright with their pins on one long side. They go in facing pairs
+around a 20 um channel that holds their pin registers and read-modify-write
+logic. The west macro of each pair is mirrored (MY) and the east one is placed
+as drawn (R0), so both pin edges face the channel. A pair is 2 × 16.72 + 20 =
+53.4 um wide, two pairs take 107 um of the 164 um width, and the middle 57 um
+holds the logic. The channel's 1,680 um² holds the pair's 532 pin flops
+(about 194 um²) and the adders with room to spare.
+
+.. list-table:: Macro placement, first estimate
+   :header-rows: 1
+   :widths: 26 22 26 26
+
+   * - Macros
+     - Place
+     - x (um)
+     - y (um)
+   * - ``u_store0``, ``u_store1``
+     - south-west pair
+     - 0 to 53.4
+     - 0 to 84
+   * - ``u_bank0``, ``u_bank1``
+     - south-east pair
+     - 110.6 to 164
+     - 0 to 84
+   * - ``u_model``, ``u_sums``
+     - north-west pair
+     - 0 to 53.4
+     - 145 to 229
+   * - ``u_bank2``, ``u_bank3``
+     - north-east pair
+     - 110.6 to 164
+     - 145 to 229
+   * - ``u_gains``
+     - middle, above the corridor, pins facing west
+     - 73.6 to 90.3
+     - about 129 to 171
+
+The sample store pair sits under the west end of the corridor, beside the
+capture. The bank pairs sit at the east end, south and north of the corridor,
+so that the lane dumps and the solve reads travel about the same distance to
+all four banks. The model and sums pair and the gains sit in the north half
+beside the solve. The lanes, tiles and crossbar fill the south middle, and the
+solve, correction, result port and registers fill the north middle.
+
+The stream corridor is a band of 24 um across the whole width, midway between
+the macro rows (about y = 102 to 126 um at the first estimate). It holds the
+three pass-through stages and the 69 stream pins of each edge on M6. Each
+``stream_out`` bit leaves on the same M6 track as its ``stream_in`` twin. At
+five M6 tracks (0.32 um) apart, the 69 pins span 21.8 um of the corridor.
+
+The north edge holds the other 163 pins on M5. The clock, reset, scan enable,
+register and result pins sit in a row around the middle, eight M5 tracks
+(0.384 um) apart, about 56 um in all, between the north macro pairs. Each scan pin
+pair sits above the chain that it serves. Signals use M1 to M7.
+
+Rows narrower than 14 um beside a macro get no tap cells, so each gap between
+a macro and the core edge or another macro is either closed or at least 14 um
+wide. The pairs stand against the core edges, the channels are 20 um, and the gains
+macro leaves 20 um on each side to the north pairs. The macros have a
+2 um keep-out. Placement, pins and macros are set by Tcl that finds objects by
+query, and the positions above are revised from the first placement's
+congestion map and worst paths. The floorplan check in CI holds the placed
+design to the utilization, keep-outs, pin sides, macro orientation, chains and
+routing layers.
+
+Power grid
+----------
+
+The block's grid uses the cells' M1 and M2 rails and straps on M5, M6 and M7.
+Its supply pins are the M7 straps, 10.8 um apart for each net. M5 straps cross
+each macro, about six of each net over its 16.72 um width, and drop to its M4
+supply pins. The chip's M8 and M9 grid feeds the M7 straps where they cross.
+The chip's M8 straps are assumed 20 um apart for each net, so each M7 strap
+meets about 11 of them over the block's height. Sign-off's IR analysis is fed
+at these M7 to M8 crossings.
+
+The static IR drop must stay within 2% of the supply on each rail, counted
+from the chip's supply to the cells. Because the drop of the chip's grid and
+that of the block add, the block takes 1.5% (10.5 mV at the nominal 0.7 V)
+from the M7 to M8 crossings down to the cells, and the chip's M8 and M9 grid
+keeps 0.5%. Sign-off holds the block's figure to the 2% limit, and the 1.5%
+share is read from its IR report.
+
+For IR analysis each 256x128 macro counts 3 mW and the 256x64 macro 2 mW,
+26 mW in all. Sign-off adds these figures to a macro's own Liberty power
+(1.345 pJ an edge, about 2.8 mW at 1 GHz). The flow therefore gives sign-off a
+copy of each SRAM view, made at build time by a committed script, with the
+power groups removed and the timing untouched, so that each macro counts its
+stated power alone.
+
+Clock tree
+----------
+
+The ``core_clk`` pin is at the middle of the north edge. The tree is built
+with a trunk down the middle on M7, branches on M6 and a bound on skew.
+Insertion delay must stay within 350 ps and skew within 80 ps, counting the
+macros' clock pins. Insertion is estimated at 285 to 345 ps. The port
+registers sit within 50 ps of the mean arrival, and the SRAM clocks arrive 20
+to 40 ps before their pin flops' clock, both planned before the tree is built
+so that hold buffers at the macro pins stay few. ``cfg_clk`` drives a small
+tree of about 260 flops in the north middle.
+
+Threshold voltages
+------------------
+
+LVT is the base threshold. SLVT may be used on at most 28% of cells, and only
+on paths that need it. The other thresholds are not restricted.
+
+Size
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Unit
+     - Estimated cells
+   * - Pass-through, capture, store control
+     - 1,500
+   * - Operand tiles and feeder
+     - 6,000
+   * - Lanes, 8 at about 800
+     - 6,400
+   * - Strip map and pass sequencer
+     - 1,500
+   * - Crossbar and four read-modify-write units
+     - 3,500
+   * - Solve
+     - 15,000
+   * - Correction and readout
+     - 5,000
+   * - Result port, registers, crossings
+     - 3,800
+   * - Clock tree, hold and repair buffers
+     - 8,000
+   * - Total
+     - about 50,700
+
+Cells are counted at the first synthesis. ``LANES`` is then set within 7 to 12
+to come nearest 50,000 placed cells.
+
+Two-instance comparison
+-----------------------
+
+``acm_pair`` joins two instances, the first one's ``stream_out`` to the
+second's ``stream_in`` through a channel modelled as 300 ps at the slow corner.
+It is a timing harness only, not a sign-off level. It is timed once with the
+block's Liberty views and once flat with both routed netlists and their
+parasitics, at the corners of the delivered views. All port arcs must agree
+within 10 ps between the two. This comparison and sign-off's port skew figure
+together show that the port budgets hold from the mean clock arrival.
+
+Verification
+------------
+
+The specification and a reference model come before the RTL. The
+self-checking testbench is written from Titawin-ACM ports and registers by
+someone other than the RTL's author and checks each result beat and register
+read against the model. It has these runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Run
+     - Covers
+   * - ``+test=workload``
+     - Five subbands at one sample per 320 cycles, several blocks, a solve and
+       a readout. SPAN is read after the integration and before the solve and
+       printed as ``FIGURE sample_cycles``, with ``FIGURE lanes`` from INFO.
+       Its activity feeds the power analysis.
+   * - ``+test=core_reset``
+     - Core reset in mid-integration, mid-readout with ``res_ready`` low,
+       during a window write and a command, and an access in the first cycle
+       after the release
+   * - ``+test=cfg_reset``
+     - Register port reset during a read, a window access and a command with
+       the core running, including at the end of a pass, and an access in the
+       first cycle after the release
+   * - ``+test=stalls``
+     - Random and long ``res_ready`` stalls during a readout and a sums
+       output, checked beat by beat
+   * - ``+test=two_solves``
+     - Two solves in a row with different gains
+   * - ``+test=framing``
+     - Short and long samples in several places, including sample 7 and the
+       last block
+   * - ``+test=overrun``
+     - A stream faster than specified, with dropped blocks
+   * - ``+test=commands``
+     - Refusals, aborts of each operation, the window rules, W1C bits and
+       unlisted addresses
+   * - ``+test=strips +seed=1``
+     - Strip 0
+   * - ``+test=strips +seed=2``
+     - Strip 15
+   * - ``+test=strips +seed=3``
+     - A random strip
+   * - ``+test=extremes``
+     - SHIFT at 0 and 31, saturation of S and of the corrected entries,
+       extreme gains and model values
+
+Beyond sign-off, the project's own scripts run the scan shift simulation, a
+short four-state simulation in which no control output is unknown after reset,
+the two-instance comparison, and the floorplan check.
+
+Hand-off
+--------
+
+The Makefile builds the views that go to the chip's top level: the GDS, the
+LEF abstract, Liberty models at SS, TT and FF, the signed-off netlist, its
+SPEF and the SDC. The port arcs of the Liberty models do not pass through an
+SRAM, so they do not rest on the typical-only SRAM views.
+
+RTL freeze
+----------
+
+The RTL is not frozen yet. At freeze the outline joins the sign-off limits and
+coverage joins CI, and later changes go through an ECO.
