@@ -1,0 +1,21 @@
+# synthesis
+SYNTH_SCRIPT = tools/synth.tcl
+synthesize = gatesyn --no-guess --run-record $(RESULTS)/synth.run.json $(SYNTH_SCRIPT) $(RESULTS) $(LANES) $(THREADS) $(1) $(2)
+
+# layout, one script a step; a script that finds a fault ends with an error
+layout = laypnr -no_init -no_splash -threads $(THREADS) -log $(RESULTS)/$(1).log -exit $(2)
+
+# simulation
+simulate = poppy sim --threads 1 --top $(BENCH_TOP) $(BENCH_SOURCES)
+
+# four-state run from an unknown start, its check in the harness
+unknown_simulation = poppy sim --threads 1 --timescale 1ns/1ps --top acm_unknown_outputs $(1)
+
+# equivalence of the placed netlist with the RTL, run in a real folder with its inputs one level below
+EQUIV_DIR = $(RESULTS)/eqcheck
+EQUIV_LIBS = $(foreach vt,LVT SLVT RVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) \
+             $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+reference = gatesyn ref --top acm -G LANES=$(LANES) $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
+            --findings $(EQUIV_DIR)/inputs/ref_findings.txt -o $(EQUIV_DIR)/inputs/ref.v $(RTL)
+equivalence_job = tclsh tools/eqcheck/job.tcl $(EQUIV_DIR) $(1) $(RESULTS)/synth_stages $(THREADS) $(EQUIV_LIBS)
+equivalence = cd $$(realpath $(EQUIV_DIR)) && eqcheck --config job.yaml
