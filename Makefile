@@ -1,0 +1,154 @@
+BUILD ?= build
+LANES ?= 8
+THREADS ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(realpath $(FLOW_HOME)/platforms/asap7)
+
+RESULTS = $(BUILD)/acm
+RTL = $(sort $(wildcard rtl/*.sv))
+SDC_FUNC = constraints/acm_func.sdc
+SDC_ALL = $(wildcard constraints/*.sdc)
+
+FLOORPLAN_SCRIPT = flow/floorplan.tcl
+PLACE_SCRIPT = flow/place.tcl
+LAYOUT_SCRIPTS = $(wildcard flow/*.tcl)
+EQUIV_NETLIST = $(RESULTS)/place.v
+
+BENCH_TOP = acm_tb
+BENCH_SOURCES = model/acm_model_pkg.sv $(sort $(wildcard tb/models/*.sv)) $(RTL) tb/acm_pins.sv tb/acm_bench_pkg.sv tb/acm_tb.sv
+BENCH_RUNS = workload core_reset cfg_reset stalls two_solves framing overrun commands strips.1 strips.2 strips.3 extremes
+
+SIGNOFF_CONFIG = signoff/acm.toml
+
+include tools/tools.mk
+
+# read by the synthesis and layout scripts
+export PLATFORM_DIR
+export BUILD_DIR = $(abspath $(RESULTS))
+export SDC_FILE = $(abspath $(SDC_FUNC))
+export THREADS
+export FLOW_HOME
+
+.PHONY: all synth floorplan place equivalence bench check clean views pair own-checks check-cases
+.PHONY: clock-check vt-check final-floorplan scan-check unknown-check
+.DELETE_ON_ERROR:
+
+all: place
+
+synth: $(RESULTS)/synth.v
+
+floorplan: $(RESULTS)/floorplan.odb
+
+place: $(RESULTS)/place.odb
+
+$(RESULTS):
+	mkdir -p $@
+
+$(RESULTS)/synth.v: $(RTL) $(SDC_ALL) $(SYNTH_SCRIPT) tools/tools.mk | $(RESULTS)
+	$(call synthesize,$(SDC_FUNC),$(RTL)) > $(RESULTS)/synth.log 2>&1 || (tail -20 $(RESULTS)/synth.log; exit 1)
+	cat $(RESULTS)/synth_summary.txt
+
+$(RESULTS)/floorplan.odb: $(RESULTS)/synth.v $(LAYOUT_SCRIPTS) $(SDC_ALL)
+	$(call layout,floorplan,$(FLOORPLAN_SCRIPT))
+
+$(RESULTS)/place.odb: $(RESULTS)/floorplan.odb $(LAYOUT_SCRIPTS) $(SDC_ALL)
+	$(call layout,place,$(PLACE_SCRIPT))
+
+$(RESULTS)/place.v $(RESULTS)/place.def: $(RESULTS)/place.odb ;
+
+# equivalence of the last netlist of placement, scan chains stitched, with the RTL
+equivalence: $(EQUIV_NETLIST)
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/inputs
+	$(reference) > $(EQUIV_DIR)/reference.log 2>&1 || (tail -20 $(EQUIV_DIR)/reference.log; exit 1)
+	$(call equivalence_job,$(EQUIV_NETLIST))
+	$(equivalence)
+
+# the twelve testbench runs, each passing only on a last line of BENCH PASS
+bench: $(addprefix $(RESULTS)/bench/,$(addsuffix .log,$(BENCH_RUNS)))
+
+$(RESULTS)/bench/%.log: $(BENCH_SOURCES) tools/tools.mk
+	mkdir -p $(@D)
+	$(simulate) +test=$(basename $*) $(if $(suffix $*),+seed=$(subst .,,$(suffix $*))) +period_ns=1 > $@.part 2> $(@:.log=.messages) \
+	    || (tail -20 $@.part $(@:.log=.messages); exit 1)
+	tail -n 1 $@.part | grep -qx 'BENCH PASS' && ! grep -q 'BENCH FAIL' $@.part || (tail -20 $@.part; exit 1)
+	mv $@.part $@
+
+# sign-off's constraint and tap checks on the placed design, whose own checks ran at the end of placement
+check: $(RESULTS)/place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/place.def --out $(BUILD)/signoff/acm.early
+
+# hand-off views of the final database, each timing model in a session with its corner alone
+VIEWS = $(RESULTS)/views
+VIEWS_SCRIPT = flow/views.tcl
+VIEW_CORNERS = ss tt ff
+VIEW_FILES = $(addprefix $(VIEWS)/,acm.lef acm.v acm.sdc acm.gds) \
+             $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/acm_$(corner).lib $(VIEWS)/acm_$(corner).spef)
+
+views: $(VIEW_FILES)
+
+$(VIEWS)/acm_%.lib $(VIEWS)/acm_%.spef: $(RESULTS)/final.odb $(VIEWS_SCRIPT) $(SDC_ALL)
+	mkdir -p $(VIEWS)
+	VIEW_STEP=$* $(call layout,views_$*,$(VIEWS_SCRIPT))
+
+$(VIEWS)/acm.lef $(VIEWS)/acm.v $(VIEWS)/acm.sdc &: $(VIEWS)/acm_ss.spef $(RESULTS)/final.odb $(VIEWS_SCRIPT) $(SDC_ALL)
+	VIEW_STEP=block $(call layout,views_block,$(VIEWS_SCRIPT))
+
+$(VIEWS)/acm.gds: $(RESULTS)/final.gds
+	mkdir -p $(VIEWS)
+	cp $< $@
+
+# two chained instances, timed on the views and flat, at each corner
+PAIR_INPUTS = flow/pair.tcl flow/acm_pair.v flow/acm_pair.sdc $(VIEWS)/acm.v
+
+pair: $(foreach corner,$(VIEW_CORNERS),$(RESULTS)/pair/$(corner).pass)
+
+$(RESULTS)/pair/%.pass: $(VIEWS)/acm_%.lib $(VIEWS)/acm_%.spef $(PAIR_INPUTS)
+	mkdir -p $(@D)
+	PAIR_CORNER=$* $(call layout,pair_$*,flow/pair.tcl) > /dev/null || (grep -A1 -e FAIL -e Error $(RESULTS)/pair_$*.log | tail -20; exit 1)
+	tail -n 1 $(RESULTS)/pair_$*.log | tee $@
+
+# the project's own checks of the final layout and netlist
+SRAM_POWER_VIEWS = $(RESULTS)/sram/fakeram_256x128.lib $(RESULTS)/sram/fakeram_256x64.lib
+UNKNOWN_SOURCES = $(RTL) $(sort $(wildcard tb/models/*.sv)) scripts/unknown_outputs.sv
+
+own-checks: clock-check vt-check final-floorplan scan-check unknown-check $(SRAM_POWER_VIEWS)
+
+clock-check: $(RESULTS)/final.odb
+	$(call layout,clock_tree,scripts/clock_tree.tcl) > /dev/null || (tail -8 $(RESULTS)/clock_tree.log; exit 1)
+	grep -e '^core_clk' -e '^cfg_clk' -e '^clock tree' $(RESULTS)/clock_tree.log
+
+vt-check: $(VIEWS)/acm.v
+	tclsh scripts/vt_mix.tcl $<
+
+final-floorplan: $(RESULTS)/final.def
+	CHECK_DEF=$< $(call layout,final_floorplan,flow/check_floorplan.tcl)
+
+scan-check: $(VIEWS)/acm.v $(RESULTS)/scan_chains.txt
+	tclsh scripts/scan_shift.tcl $^ $(RESULTS)/scan_shift
+
+unknown-check: $(UNKNOWN_SOURCES) tools/tools.mk
+	mkdir -p $(RESULTS)
+	$(call unknown_simulation,$(UNKNOWN_SOURCES)) > $(RESULTS)/unknown_outputs.log 2>&1 || (tail -20 $(RESULTS)/unknown_outputs.log; exit 1)
+	tail -n 1 $(RESULTS)/unknown_outputs.log | grep -x 'unknown outputs: PASS'
+
+# the specified macro power is added by sign-off, so its SRAM views carry none of their own
+$(SRAM_POWER_VIEWS) &: scripts/sram_power_views.tcl
+	tclsh scripts/sram_power_views.tcl $(RESULTS)/sram $(addprefix $(PLATFORM_DIR)/lib/NLDM/,$(notdir $(SRAM_POWER_VIEWS)))
+
+# each own check fails on its case in tests/cases
+CASES = $(RESULTS)/cases
+fails_on = ($(1)) > $(CASES)/$(2).log 2>&1; test $$? -ne 0 && grep -q '$(3): FAIL' $(CASES)/$(2).log && echo "$(2): failed as it should"
+
+check-cases: $(VIEWS)/acm.v $(VIEWS)/acm_ss.lib $(RESULTS)/final.odb $(RESULTS)/final.def
+	mkdir -p $(CASES)
+	$(call fails_on,CHECK_CASE=tests/cases/clock_late_bank.tcl $(call layout,clock_tree_case,scripts/clock_tree.tcl),clock_tree,clock tree)
+	$(call fails_on,CHECK_CASE=tests/cases/vt_mix_fast_adders.tcl tclsh scripts/vt_mix.tcl $(VIEWS)/acm.v,vt_mix,vt mix)
+	$(call fails_on,CHECK_DEF=$(RESULTS)/final.def CHECK_CASE=tests/cases/floorplan_tracks.tcl $(call layout,final_floorplan_case,flow/check_floorplan.tcl),final_floorplan,floorplan check)
+	$(call fails_on,CHECK_CASE=tests/cases/scan_cut_chain.tcl tclsh scripts/scan_shift.tcl $(VIEWS)/acm.v $(RESULTS)/scan_chains.txt $(CASES)/scan_shift,scan_shift,scan shift)
+	$(call fails_on,tclsh tests/cases/unknown_res_last.tcl rtl $(CASES)/rtl && $(call unknown_simulation,$(CASES)/rtl/*.sv $(filter-out rtl/%,$(UNKNOWN_SOURCES))),unknown_outputs,unknown outputs)
+	$(call fails_on,CHECK_CASE=tests/cases/sram_leakage_left.tcl tclsh scripts/sram_power_views.tcl $(CASES)/sram $(addprefix $(PLATFORM_DIR)/lib/NLDM/,$(notdir $(SRAM_POWER_VIEWS))),sram_power_views,sram power views)
+	$(call fails_on,tclsh tests/cases/pair_shifted_arc.tcl $(VIEWS)/acm_ss.lib $(CASES)/acm_ss.lib && PAIR_CORNER=ss PAIR_MODEL=$(CASES)/acm_ss.lib $(call layout,pair_ss_case,flow/pair.tcl),pair_ss,pair ss)
+
+clean:
+	rm -rf $(RESULTS) $(BUILD)/signoff/acm.early
