@@ -31,6 +31,7 @@ export FLOW_HOME
 
 .PHONY: all synth floorplan place equivalence bench check clean views pair own-checks check-cases
 .PHONY: clock-check vt-check final-floorplan scan-check unknown-check
+.PHONY: ci check-floorplan check-floorplan-cases picture
 .DELETE_ON_ERROR:
 
 all: place
@@ -149,6 +150,33 @@ check-cases: $(VIEWS)/acm.v $(VIEWS)/acm_ss.lib $(RESULTS)/final.odb $(RESULTS)/
 	$(call fails_on,tclsh tests/cases/unknown_res_last.tcl rtl $(CASES)/rtl && $(call unknown_simulation,$(CASES)/rtl/*.sv $(filter-out rtl/%,$(UNKNOWN_SOURCES))),unknown_outputs,unknown outputs)
 	$(call fails_on,CHECK_CASE=tests/cases/sram_leakage_left.tcl tclsh scripts/sram_power_views.tcl $(CASES)/sram $(addprefix $(PLATFORM_DIR)/lib/NLDM/,$(notdir $(SRAM_POWER_VIEWS))),sram_power_views,sram power views)
 	$(call fails_on,tclsh tests/cases/pair_shifted_arc.tcl $(VIEWS)/acm_ss.lib $(CASES)/acm_ss.lib && PAIR_CORNER=ss PAIR_MODEL=$(CASES)/acm_ss.lib $(call layout,pair_ss_case,flow/pair.tcl),pair_ss,pair ss)
+
+# the placed design against the floorplan and scan targets, and each broken case failing its own item
+FLOORPLAN_CASES = $(sort $(wildcard tests/cases/floorplan_*.tcl))
+
+check-floorplan: $(RESULTS)/place.def
+	CHECK_DEF=$(abspath $<) openroad -no_init -no_splash -exit flow/check_floorplan.tcl > $(RESULTS)/check_floorplan.log 2>&1 \
+	    || (cat $(RESULTS)/check_floorplan.log; exit 1)
+	grep -E ' (pass|FAIL) |floorplan check' $(RESULTS)/check_floorplan.log
+
+check-floorplan-cases: $(RESULTS)/place.def
+	mkdir -p $(RESULTS)/cases
+	for case in $(FLOORPLAN_CASES); do \
+	    item=$$(basename $$case .tcl); item=$${item#floorplan_}; \
+	    log=$(RESULTS)/cases/floorplan_$$item.log; \
+	    if CHECK_DEF=$(abspath $<) CHECK_CASE=$$case openroad -no_init -no_splash -exit flow/check_floorplan.tcl > $$log 2>&1; then \
+	        echo "$$case: the check passed a broken input"; exit 1; fi; \
+	    grep -qE "^$$item +FAIL" $$log || { echo "$$case: no FAIL line for $$item"; tail -5 $$log; exit 1; }; \
+	    echo "$$case: $$item failed as it should"; \
+	done
+
+# the layout picture for the README
+picture: $(RESULTS)/place.def
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl > $(RESULTS)/picture.log 2>&1 || (tail -20 $(RESULTS)/picture.log; exit 1)
+
+# continuous integration, the test command of the README
+ci:
+	BUILD=$(BUILD) THREADS=$(THREADS) scripts/ci.sh
 
 clean:
 	rm -rf $(RESULTS) $(BUILD)/signoff/acm.early
