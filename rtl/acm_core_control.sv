@@ -67,10 +67,7 @@ module acm_core_control (
   // request edge detection
   logic request_synced;
   logic request_previous;
-  logic take_pending;
   logic window_pending;
-  logic request_dropped;
-  logic request_rise;
   logic take;
 
   acm_sync u_request_sync (
@@ -79,17 +76,14 @@ module acm_core_control (
     .data_out (request_synced)
   );
 
-  assign request_rise = request_synced & ~request_previous;
-  assign take = request_synced & (request_rise | take_pending) & ~window_pending & ~command_ack;
+  assign take = request_synced & ~request_previous;
 
   // the detector starts at 1 so that a request left high across a reset is not taken
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       request_previous <= 1'b1;
-      take_pending <= 1'b0;
     end else begin
       request_previous <= request_synced;
-      take_pending <= request_synced & (take_pending | request_rise) & ~take;
     end
   end
 
@@ -119,7 +113,7 @@ module acm_core_control (
   assign start_solve = take_command & (command_opcode == OPCODE_SOLVE) & (operation == IDLE);
   assign start_readout = take_command & (command_opcode == OPCODE_READOUT) & (operation == IDLE);
   assign start_any = start_integrate | start_solve | start_readout;
-  assign abort_accepted = take_command & (command_opcode == OPCODE_ABORT) & (operation != IDLE) & ~finishing & ~aborting;
+  assign abort_accepted = take_command & (command_opcode == OPCODE_ABORT) & (operation != IDLE) & ~finishing;
 
   assign window_conflict = (operation == SOLVE) | (operation == READOUT & window_select);
   assign window_accepted = take_window & ~window_conflict;
@@ -155,7 +149,7 @@ module acm_core_control (
       INTEGRATE: begin
         // after an abort the integrator signals the end only by dropping integrating
         if (aborting) begin
-          if (!integrator_abort && !integrating) begin
+          if (!integrating) begin
             next_operation = IDLE;
           end
         end else if (integrate_done) begin
@@ -248,8 +242,6 @@ module acm_core_control (
   end
 
   // window operation
-  logic window_answer;
-
   always_ff @(posedge clock) begin
     if (take_window) begin
       window_write <= command_opcode[1:0] == WINDOW_WRITE;
@@ -259,19 +251,14 @@ module acm_core_control (
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       window_pending <= 1'b0;
-      request_dropped <= 1'b0;
     end else begin
       window_pending <= window_accepted | (window_pending & ~window_done);
-      request_dropped <= window_pending & ~window_done & (request_dropped | ~request_synced);
     end
   end
 
-  // a request dropped by a register port reset gets no answer, so a stale answer never meets the next request
-  assign window_answer = window_pending & window_done & request_synced & ~request_dropped;
-
   // the memory's input register also loads on pass reads, so the word from the register port is
-  // let through only in the request cycle, where the synchronized request qualifies it
-  assign window_write_data = window_data & {128{window_request}};
+  // let through only while a window operation is pending, where the synchronized request qualifies it
+  assign window_write_data = window_data & {128{window_pending}};
 
   // the holding registers that cross to cfg_clk keep their gates shut in reset, because a reset
   // edge must not change a word that the register port may be sampling
@@ -290,13 +277,9 @@ module acm_core_control (
   end
 
   // answer to the register port
-  logic request_stale;
   logic answer_now;
 
-  // a request still up after a reset of this domain is answered as refused, because whatever
-  // was started for it has been lost; the register port would otherwise wait for it forever
-  assign request_stale = request_synced & request_previous & ~take_pending & ~window_pending & ~command_ack;
-  assign answer_now = (take & ~window_accepted) | window_answer | request_stale;
+  assign answer_now = (take & ~window_accepted) | (window_pending & window_done);
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
@@ -308,7 +291,7 @@ module acm_core_control (
 
   always_ff @(posedge clock) begin
     if (answer_now && reset_n) begin
-      command_refused <= (refuse & take) | request_stale;
+      command_refused <= refuse & take;
     end
   end
 

@@ -1,9 +1,12 @@
 include = "signoff/acm.limits.toml"
 design = "design.json"
 
+[vars]
+layout = "final"
+
 [files]
 synth = "build/acm/synth.v"
-def = "build/acm/final.def"
+def = "build/acm/$layout.def"
 gds = "build/acm/final.gds"
 
 [[mode]]
@@ -25,3 +28,38 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched by location after the first global placement"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.stage"]
+reason = "asynchronous pin, asserted at once and released through the core_clk reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_cfg_reset_sync.stage"]
+reason = "asynchronous pin, asserted at once and released through the cfg_clk reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.stage[1]"]
+reason = "the core's reset state, brought into cfg_clk through a synchronizer so that the register port refuses core accesses during it"
+
+# handshake and status levels
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_control.command_ack", "u_core_control.operation", "u_core_control.span_request", "u_core_control.status_aborted", "u_core_control.status_busy", "u_core_control.status_framing_error", "u_core_control.status_integration_complete", "u_core_control.status_overrun", "u_registers.command_request", "u_registers.span_ack"]
+reason = "four-phase request and acknowledge levels, and status levels read one bit at a time"
+
+# words held stable while a request crosses
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.band", "u_registers.strip", "u_registers.length", "u_registers.shift", "u_registers.command_opcode", "u_registers.command_window", "u_registers.window_select", "u_registers.window_address", "u_registers.g_window_data[*].value"]
+reason = "held by the register port from before the command request rises until its acknowledge; the core takes them on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_control.span_hold", "u_core_control.window_read_hold", "u_core_control.command_refused"]
+reason = "held by the core from before its request or acknowledge rises; the register port takes them on the synchronized level"
