@@ -11,7 +11,9 @@
     "rtl/acm_core_control.sv",
     "rtl/acm_correct.sv",
     "rtl/acm_crossbar.sv",
+    "rtl/acm_entry_round.sv",
     "rtl/acm_entry_step.sv",
+    "rtl/acm_gain_product.sv",
     "rtl/acm_group_pair.sv",
     "rtl/acm_integrator.sv",
     "rtl/acm_lane.sv",

@@ -5,13 +5,25 @@ module acm_correct (
   input  logic         start,
   input  logic         abort,
   input  logic [3:0]   strip,
-  input  logic [4:0]   shift,
   output logic         done,
   output logic         busy,
   output logic [3:0]   bank_read_request,
   output logic [7:0]   bank_read_address,
-  input  logic [127:0] bank_read_data [4],
-  input  logic [3:0]   bank_read_valid,
+  output logic         entry_select,
+  output logic         entry_held,
+  output logic         entry_hold,
+  output logic         entry_autocorrelation,
+  output logic [1:0]   entry_position,
+  output logic         entry_round,
+  input  logic [15:0]  rounded_real,
+  input  logic [15:0]  rounded_imag,
+  output logic         product_load,
+  output logic         product_swap,
+  output logic [24:0]  product_value_real,
+  output logic [24:0]  product_value_imag,
+  output logic [31:0]  product_gain,
+  input  logic [26:0]  product_real,
+  input  logic [26:0]  product_imag,
   output logic         gains_read_request,
   output logic [7:0]   gains_read_address,
   input  logic [31:0]  gains_read_data,
@@ -42,21 +54,23 @@ module acm_correct (
   } entry_tag_t;
 
   // tag index by pipeline stage
+  // y = r * h_p and z = y * conj(h_q) take turns on the shared multiplier. Entries are issued on even cycles
+  // only, so row products load on odd cycles and column products, five cycles later, on even ones.
   localparam int AT_SELECT = 2;
   localparam int AT_ROUND = 3;
-  localparam int AT_ROW_PRODUCT = 4;
-  localparam int AT_ROW_SUM = 5;
-  localparam int AT_ROW_ROUND = 6;
-  localparam int AT_COLUMN_PRODUCT = 7;
-  localparam int AT_COLUMN_SUM = 8;
-  localparam int AT_COLUMN_ROUND = 9;
-  localparam int AT_PAIR = 10;
-  localparam int TAG_STAGES = 11;
+  localparam int AT_ROW_LOAD = 4;
+  localparam int AT_HOLD = 8;
+  localparam int AT_COLUMN_LOAD = 9;
+  localparam int AT_PAIR = 13;
+  localparam int TAG_STAGES = 14;
 
   phase_t      phase;
   logic [9:0]  word;
   logic [1:0]  position;
   logic [3:0]  load_row;
+  logic        odd_cycle;
+  logic        aborting;
+  logic        stopping;
 
   logic [7:0]  strip_base;
   logic [7:0]  group_b_base;
@@ -69,6 +83,7 @@ module acm_correct (
   logic        last_position;
   logic        even_position;
   logic        issue_valid;
+  logic        read_issue;
   entry_tag_t  issue_tag;
   logic        load_issue;
   logic        drained;
@@ -78,30 +93,17 @@ module acm_correct (
   logic [2:0]  load_valid;
   logic [3:0]  load_target [3];
 
-  logic [127:0] answered_word;
-  logic [31:0]  selected_real;
-  logic [31:0]  selected_imag;
-  logic [31:0]  entry_real;
-  logic [31:0]  entry_imag;
-  logic [15:0]  rounded_real;
-  logic [15:0]  rounded_imag;
   logic [31:0]  row_gain [16];
   logic [31:0]  column_gain;
-  logic [31:0]  p_gain;
-  logic [31:0]  q_gain;
-  logic [32:0]  row_product_real;
-  logic [32:0]  row_product_imag;
   logic [18:0]  scaled_real;
   logic [18:0]  scaled_imag;
-  logic [35:0]  column_product_real;
-  logic [35:0]  column_product_imag;
+  logic         pair_first;
+  logic         pair_second;
   logic [15:0]  corrected_real;
   logic [15:0]  corrected_imag;
   logic [31:0]  low_entry;
 
-  logic         select_clock;
-  logic         p_gain_clock;
-  logic         q_gain_clock;
+  logic         scaled_clock;
   logic         column_gain_clock;
   logic         low_entry_clock;
 
@@ -124,7 +126,8 @@ module acm_correct (
   );
 
   // read issue
-  // a beat is reserved at its first entry, so a stalled result port stops the reads at their source
+  // the two entries of a beat share a bank word, which is read once as the beat is reserved, so a stalled result
+  // port stops the reads at their source
   always_comb begin
     issue_tag = '0;
     issue_tag.bank = word[1:0];
@@ -144,14 +147,16 @@ module acm_correct (
     end
   end
 
-  // an abort lets the second entry of a started beat through, so no beat is left half read
-  assign issue_valid = (phase == PHASE_WORDS) & (~even_position | ((result_free != 4'd0) & ~abort));
+  // an abort still lets the second entry of a started beat through, so no beat is left half read
+  assign stopping = abort | aborting;
+  assign issue_valid = (phase == PHASE_WORDS) & ~odd_cycle & (~even_position | ((result_free != 4'd0) & ~stopping));
+  assign read_issue = issue_valid & even_position;
   assign load_issue = phase == PHASE_LOAD;
 
-  assign bank_read_request = issue_valid ? (4'b0001 << word[1:0]) : 4'b0000;
+  assign bank_read_request = read_issue ? (4'b0001 << word[1:0]) : 4'b0000;
   assign bank_read_address = word[9:2];
-  assign gains_read_request = load_issue | (issue_valid & issue_tag.first);
-  assign result_reserve = {1'b0, issue_valid & even_position};
+  assign gains_read_request = load_issue | (read_issue & issue_tag.first);
+  assign result_reserve = {1'b0, read_issue};
 
   always_comb begin
     if (load_issue) begin
@@ -173,8 +178,11 @@ module acm_correct (
       word <= '0;
       position <= '0;
       load_row <= '0;
+      odd_cycle <= 1'b0;
+      aborting <= 1'b0;
     end else begin
       done <= 1'b0;
+      odd_cycle <= ~odd_cycle;
       case (phase)
         PHASE_IDLE: begin
           if (start) begin
@@ -182,12 +190,16 @@ module acm_correct (
             load_row <= '0;
             word <= '0;
             position <= '0;
+            aborting <= 1'b0;
           end
         end
         PHASE_LOAD: begin
           load_row <= load_row + 4'd1;
           if (load_row == 4'd15) begin
             phase <= PHASE_WORDS;
+          end
+          if (abort) begin
+            phase <= PHASE_FINISH;
           end
         end
         PHASE_WORDS: begin
@@ -201,6 +213,12 @@ module acm_correct (
               end
             end
           end
+          if (abort) begin
+            aborting <= 1'b1;
+          end
+          if (stopping && even_position) begin
+            phase <= PHASE_FINISH;
+          end
         end
         default: begin
           if (drained && result_idle) begin
@@ -209,9 +227,6 @@ module acm_correct (
           end
         end
       endcase
-      if (abort && phase != PHASE_IDLE && phase != PHASE_FINISH) begin
-        phase <= PHASE_FINISH;
-      end
     end
   end
 
@@ -255,132 +270,19 @@ module acm_correct (
     assign row_gain[row] = gain;
   end
 
-  // entry select
-  always_comb begin
-    answered_word = '0;
-    for (int bank = 0; bank < 4; bank++) begin
-      if (bank_read_valid[bank]) begin
-        answered_word = answered_word | bank_read_data[bank];
-      end
-    end
-  end
-
-  always_comb begin
-    if (tag[AT_SELECT].autocorrelation) begin
-      selected_real = answered_word[32*tag[AT_SELECT].position +: 32];
-      selected_imag = '0;
-    end else begin
-      selected_real = answered_word[64*tag[AT_SELECT].position[0] +: 32];
-      selected_imag = answered_word[64*tag[AT_SELECT].position[0]+32 +: 32];
-    end
-  end
-
-  acm_clock_gate u_select_gate (
-    .clock       (core_clk),
-    .enable      (tag_valid[AT_SELECT]),
-    .reset_n     (core_reset_n),
-    .scan_en     (scan_en),
-    .gated_clock (select_clock)
-  );
-
-  always_ff @(posedge select_clock) begin
-    entry_real <= selected_real;
-    entry_imag <= selected_imag;
-  end
-
-  // shift, round and saturate
-  acm_round #(
-    .INPUT_WIDTH  (32),
-    .OUTPUT_WIDTH (16),
-    .SATURATE     (1'b1)
-  ) u_round_real (
-    .clock   (core_clk),
-    .reset_n (core_reset_n),
-    .scan_en (scan_en),
-    .enable  (tag_valid[AT_ROUND]),
-    .value   (entry_real),
-    .shift   (shift),
-    .result  (rounded_real)
-  );
-
-  acm_round #(
-    .INPUT_WIDTH  (32),
-    .OUTPUT_WIDTH (16),
-    .SATURATE     (1'b1)
-  ) u_round_imag (
-    .clock   (core_clk),
-    .reset_n (core_reset_n),
-    .scan_en (scan_en),
-    .enable  (tag_valid[AT_ROUND]),
-    .value   (entry_imag),
-    .shift   (shift),
-    .result  (rounded_imag)
-  );
-
-  acm_clock_gate u_p_gain_gate (
-    .clock       (core_clk),
-    .enable      (tag_valid[AT_ROUND]),
-    .reset_n     (core_reset_n),
-    .scan_en     (scan_en),
-    .gated_clock (p_gain_clock)
-  );
-
-  always_ff @(posedge p_gain_clock) begin
-    p_gain <= row_gain[tag[AT_ROUND].p_index];
-  end
-
-  // y = r * h_p
-  acm_complex_multiplier #(
-    .A_WIDTH      (16),
-    .B_WIDTH      (16),
-    .RESULT_WIDTH (33)
-  ) u_row_product (
-    .clock          (core_clk),
-    .reset_n        (core_reset_n),
-    .scan_en        (scan_en),
-    .product_enable (tag_valid[AT_ROW_PRODUCT]),
-    .sum_enable     (tag_valid[AT_ROW_SUM]),
-    .a_real         (rounded_real),
-    .a_imag         (rounded_imag),
-    .b_real         (p_gain[15:0]),
-    .b_imag         (p_gain[31:16]),
-    .result_real    (row_product_real),
-    .result_imag    (row_product_imag)
-  );
-
-  acm_round #(
-    .INPUT_WIDTH  (33),
-    .OUTPUT_WIDTH (19),
-    .SATURATE     (1'b0)
-  ) u_row_round_real (
-    .clock   (core_clk),
-    .reset_n (core_reset_n),
-    .scan_en (scan_en),
-    .enable  (tag_valid[AT_ROW_ROUND]),
-    .value   (row_product_real),
-    .shift   (5'd14),
-    .result  (scaled_real)
-  );
-
-  acm_round #(
-    .INPUT_WIDTH  (33),
-    .OUTPUT_WIDTH (19),
-    .SATURATE     (1'b0)
-  ) u_row_round_imag (
-    .clock   (core_clk),
-    .reset_n (core_reset_n),
-    .scan_en (scan_en),
-    .enable  (tag_valid[AT_ROW_ROUND]),
-    .value   (row_product_imag),
-    .shift   (5'd14),
-    .result  (scaled_imag)
-  );
+  // entry select and rounding, shared with the solve
+  assign entry_select = tag_valid[AT_SELECT] & ~tag[AT_SELECT].position[0];
+  assign entry_held = tag_valid[AT_SELECT] & tag[AT_SELECT].position[0];
+  assign entry_hold = entry_select;
+  assign entry_autocorrelation = tag[AT_SELECT].autocorrelation;
+  assign entry_position = tag[AT_SELECT].position;
+  assign entry_round = tag_valid[AT_ROUND];
 
   // column gain
-  // taken from the held read data two stages before use, before the next column's read can land
+  // taken from the held read data after the previous column's last entry has used its own
   acm_clock_gate u_column_gain_gate (
     .clock       (core_clk),
-    .enable      (tag_valid[AT_ROW_SUM] & tag[AT_ROW_SUM].first),
+    .enable      (tag_valid[AT_HOLD] & tag[AT_HOLD].first),
     .reset_n     (core_reset_n),
     .scan_en     (scan_en),
     .gated_clock (column_gain_clock)
@@ -390,74 +292,59 @@ module acm_correct (
     column_gain <= gains_read_data;
   end
 
-  acm_clock_gate u_q_gain_gate (
+  // y is held until its column product loads
+  acm_clock_gate u_scaled_gate (
     .clock       (core_clk),
-    .enable      (tag_valid[AT_ROW_ROUND]),
+    .enable      (tag_valid[AT_HOLD]),
     .reset_n     (core_reset_n),
     .scan_en     (scan_en),
-    .gated_clock (q_gain_clock)
+    .gated_clock (scaled_clock)
   );
 
-  always_ff @(posedge q_gain_clock) begin
-    if (tag[AT_ROW_ROUND].column) begin
-      q_gain <= column_gain;
+  always_ff @(posedge scaled_clock) begin
+    scaled_real <= product_real[18:0];
+    scaled_imag <= product_imag[18:0];
+  end
+
+  // y = r * h_p, then z = y * conj(h_q) with the parts of y exchanged
+  assign product_load = tag_valid[AT_ROW_LOAD] | tag_valid[AT_COLUMN_LOAD];
+  assign product_swap = tag_valid[AT_COLUMN_LOAD];
+
+  always_comb begin
+    if (!tag_valid[AT_COLUMN_LOAD]) begin
+      product_value_real = 25'($signed(rounded_real));
+      product_value_imag = 25'($signed(rounded_imag));
+      product_gain = row_gain[tag[AT_ROW_LOAD].p_index];
     end else begin
-      q_gain <= row_gain[tag[AT_ROW_ROUND].q_index];
+      product_value_real = 25'($signed(scaled_imag));
+      product_value_imag = 25'($signed(scaled_real));
+      if (tag[AT_COLUMN_LOAD].column) begin
+        product_gain = column_gain;
+      end else begin
+        product_gain = row_gain[tag[AT_COLUMN_LOAD].q_index];
+      end
     end
   end
 
-  // z = y * conj(h_q), saturated to 16 bits
-  acm_complex_multiplier #(
-    .A_WIDTH      (19),
-    .B_WIDTH      (16),
-    .CONJUGATE_B  (1'b1),
-    .RESULT_WIDTH (36)
-  ) u_column_product (
-    .clock          (core_clk),
-    .reset_n        (core_reset_n),
-    .scan_en        (scan_en),
-    .product_enable (tag_valid[AT_COLUMN_PRODUCT]),
-    .sum_enable     (tag_valid[AT_COLUMN_SUM]),
-    .a_real         (scaled_real),
-    .a_imag         (scaled_imag),
-    .b_real         (q_gain[15:0]),
-    .b_imag         (q_gain[31:16]),
-    .result_real    (column_product_real),
-    .result_imag    (column_product_imag)
-  );
-
-  acm_round #(
-    .INPUT_WIDTH  (36),
-    .OUTPUT_WIDTH (16),
-    .SATURATE     (1'b1)
-  ) u_column_round_real (
-    .clock   (core_clk),
-    .reset_n (core_reset_n),
-    .scan_en (scan_en),
-    .enable  (tag_valid[AT_COLUMN_ROUND]),
-    .value   (column_product_real),
-    .shift   (5'd14),
-    .result  (corrected_real)
-  );
-
-  acm_round #(
-    .INPUT_WIDTH  (36),
-    .OUTPUT_WIDTH (16),
-    .SATURATE     (1'b1)
-  ) u_column_round_imag (
-    .clock   (core_clk),
-    .reset_n (core_reset_n),
-    .scan_en (scan_en),
-    .enable  (tag_valid[AT_COLUMN_ROUND]),
-    .value   (column_product_imag),
-    .shift   (5'd14),
-    .result  (corrected_imag)
-  );
+  // saturate z to 16 bits
+  always_comb begin
+    corrected_real = product_real[15:0];
+    corrected_imag = product_imag[15:0];
+    if (product_real[26:15] != '0 && product_real[26:15] != '1) begin
+      corrected_real = {product_real[26], {15{~product_real[26]}}};
+    end
+    if (product_imag[26:15] != '0 && product_imag[26:15] != '1) begin
+      corrected_imag = {product_imag[26], {15{~product_imag[26]}}};
+    end
+  end
 
   // beat assembly
+  assign pair_first = tag_valid[AT_PAIR] & ~tag[AT_PAIR].position[0];
+  assign pair_second = tag_valid[AT_PAIR] & tag[AT_PAIR].position[0];
+
   acm_clock_gate u_low_entry_gate (
     .clock       (core_clk),
-    .enable      (tag_valid[AT_PAIR] & ~tag[AT_PAIR].position[0]),
+    .enable      (pair_first),
     .reset_n     (core_reset_n),
     .scan_en     (scan_en),
     .gated_clock (low_entry_clock)
@@ -467,7 +354,7 @@ module acm_correct (
     low_entry <= {corrected_imag, corrected_real};
   end
 
-  assign result_push = tag_valid[AT_PAIR] & tag[AT_PAIR].position[0];
+  assign result_push = pair_second;
   assign result_data = {corrected_imag, corrected_real, low_entry};
   assign result_last = tag[AT_PAIR].last;
 

@@ -5,13 +5,23 @@ module acm_solve (
   input  logic         start,
   input  logic         abort,
   input  logic [3:0]   strip,
-  input  logic [4:0]   shift,
   output logic         done,
   output logic         busy,
   output logic [3:0]   bank_read_request,
   output logic [7:0]   bank_read_address,
-  input  logic [127:0] bank_read_data [4],
-  input  logic [3:0]   bank_read_valid,
+  output logic         entry_select,
+  output logic         entry_autocorrelation,
+  output logic [1:0]   entry_position,
+  output logic         entry_round,
+  input  logic [15:0]  rounded_real,
+  input  logic [15:0]  rounded_imag,
+  output logic         product_load,
+  output logic         product_swap,
+  output logic [24:0]  product_value_real,
+  output logic [24:0]  product_value_imag,
+  output logic [31:0]  product_gain,
+  input  logic [26:0]  product_real,
+  input  logic [26:0]  product_imag,
   output logic         model_read_request,
   output logic [7:0]   model_read_address,
   input  logic [127:0] model_read_data,
@@ -53,21 +63,25 @@ module acm_solve (
     logic       last;
   } entry_tag_t;
 
-  // tag index by pipeline stage
+  // tag index by pipeline stage of the p side
+  // an entry is issued every second cycle, and its q side follows its p side one cycle later on the same
+  // multipliers, so slot stage s serves the p side of the entry at tag stage s or the q side of the one at s + 1
   localparam int AT_SELECT = 2;
   localparam int AT_ROUND = 3;
   localparam int AT_PRODUCT = 4;
-  localparam int AT_GAIN = 5;
-  localparam int AT_SCALE = 6;
-  localparam int AT_SCALE_SUM = 7;
-  localparam int AT_CONTRIBUTION = 8;
-  localparam int AT_ACCUMULATE = 9;
-  localparam int TAG_STAGES = 10;
+  localparam int AT_MODEL_SUM = 5;
+  localparam int AT_LOAD = 6;
+  localparam int AT_SCALE = 7;
+  localparam int AT_SCALE_SUM = 8;
+  localparam int AT_CONTRIBUTION = 9;
+  localparam int AT_ACCUMULATE = 10;
+  localparam int TAG_STAGES = 12;
 
   phase_t      phase;
   logic [5:0]  step;
   logic [7:0]  address;
   logic [1:0]  spacing;
+  logic        issue_hold;
   logic        aborting;
   logic        second_half;
   logic [7:0]  row_valid;
@@ -99,6 +113,7 @@ module acm_solve (
 
   entry_tag_t  tag [TAG_STAGES];
   logic [TAG_STAGES-1:0] tag_valid;
+  logic [TAG_STAGES-2:0] slot_valid;
   logic        column_write_pending;
 
   logic [4:0]  gain_valid;
@@ -109,24 +124,16 @@ module acm_solve (
   logic [4:0]  sums_last;
   logic [2:0]  sums_row [5];
 
-  logic [127:0] answered_word;
-  logic [31:0]  selected_real;
-  logic [31:0]  selected_imag;
   logic [3:0]   model_byte;
   logic [3:0]   model_imag_byte;
   logic [7:0]   selected_model_real;
   logic [7:0]   selected_model_imag;
-  logic [31:0]  entry_real;
-  logic [31:0]  entry_imag;
   logic [7:0]   model_real;
   logic [7:0]   model_imag;
   logic [7:0]   model_real_delayed;
   logic [7:0]   model_imag_delayed;
-  logic [15:0]  rounded_real;
-  logic [15:0]  rounded_imag;
-  logic [24:0]  x_real;
-  logic [24:0]  x_imag;
   logic [15:0]  model_square;
+  logic [15:0]  model_square_delayed;
   logic [7:0]   model_square_a [2];
   logic [7:0]   model_square_b [2];
 
@@ -138,34 +145,24 @@ module acm_solve (
   logic [31:0]  column_gain;
   logic [31:0]  column_gain_square;
   logic [31:0]  p_gain;
-  logic [31:0]  p_gain_square;
-  logic [31:0]  q_gain;
-  logic [31:0]  q_gain_square;
+  logic [31:0]  gain_square;
 
-  logic [40:0]  p_product_real;
-  logic [40:0]  p_product_imag;
-  logic [40:0]  q_product_real;
-  logic [40:0]  q_product_imag;
   logic [15:0]  energy_a [1];
-  logic [31:0]  p_energy_b [1];
-  logic [31:0]  q_energy_b [1];
-  logic [47:0]  p_energy_product;
-  logic [47:0]  q_energy_product;
-  logic [26:0]  p_numerator_real;
-  logic [26:0]  p_numerator_imag;
-  logic [19:0]  p_denominator;
-  logic [26:0]  q_numerator_real;
-  logic [26:0]  q_numerator_imag;
-  logic [19:0]  q_denominator;
+  logic [31:0]  energy_b [1];
+  logic [47:0]  energy_product;
+  logic [19:0]  denominator;
 
+  logic [2:0]   next_row;
+  logic         next_column;
+  logic [7:0]   accumulate_row;
+  logic         accumulate_column;
+  logic         accumulate_last;
+  logic         base_column;
+  logic         base_memory;
   logic [119:0] row_sums [8];
   logic [119:0] column_sums;
-  logic         accumulate_valid;
-  logic [119:0] p_base;
-  logic [119:0] q_base;
-  logic [119:0] p_total;
-  logic [119:0] q_total;
-  logic         q_to_row;
+  logic [119:0] base;
+  logic [119:0] total;
   logic         row_load;
 
   logic         sums_request;
@@ -180,6 +177,7 @@ module acm_solve (
 
   logic         select_clock;
   logic         model_clock;
+  logic         square_clock;
   logic         gain_select_clock;
 
   assign strip_base = {1'b0, strip, 3'b000};
@@ -214,7 +212,7 @@ module acm_solve (
     element_zero = address < strip_base;
     gains_read_address = ((phase == PHASE_LOAD_B) ? group_b_base : strip_base) + {5'd0, step[2:0]};
     if (group_phase) begin
-      issue_valid = 1'b1;
+      issue_valid = ~issue_hold;
       if (step < 6'd8) begin
         issue_tag.bank = {1'b0, step[2]};
         issue_tag.position = step[1:0];
@@ -230,14 +228,14 @@ module acm_solve (
         issue_address = {5'd0, (phase == PHASE_GROUP_B), group_word[3:2]};
       end
     end else if (strip_phase) begin
-      issue_valid = 1'b1;
+      issue_valid = ~issue_hold;
       issue_tag.bank = step[2:1];
       issue_tag.position = {1'b0, step[0]};
       issue_tag.column = 1'b1;
       issue_tag.p_row = step[2:0];
       issue_tag.first = step[2:0] == 3'd0;
       issue_tag.last = step[2:0] == 3'd7;
-      gain_issue = step[2:0] == 3'd0;
+      gain_issue = ~issue_hold & (step[2:0] == 3'd0);
       gain_issue_target = 4'b1000;
       gains_read_address = (phase == PHASE_STRIP_B) ? address : address + strip_base;
     end else if (load_phase) begin
@@ -264,6 +262,7 @@ module acm_solve (
       done <= 1'b0;
       aborting <= 1'b0;
       second_half <= 1'b0;
+      issue_hold <= 1'b0;
       step <= '0;
       address <= '0;
       spacing <= '0;
@@ -280,6 +279,7 @@ module acm_solve (
           end
         end
         PHASE_LOAD_A, PHASE_LOAD_B: begin
+          issue_hold <= 1'b0;
           if (spacing == 2'd0) begin
             spacing <= 2'd2;
             step <= step + 6'd1;
@@ -292,33 +292,39 @@ module acm_solve (
           end
         end
         PHASE_GROUP_A, PHASE_GROUP_B: begin
-          step <= step + 6'd1;
-          if (step == 6'd35) begin
-            step <= '0;
-            if (phase == PHASE_GROUP_A) begin
-              phase <= PHASE_STRIP_A;
-              address <= 8'd8;
-              column_write_element <= strip_base + 8'd8;
-            end else if (strip == 4'd0) begin
-              phase <= PHASE_DRAIN_B;
-            end else begin
-              phase <= PHASE_STRIP_B;
-              address <= strip_b_first;
-              column_write_element <= strip_b_first;
-              column_read_element <= strip_b_first;
+          issue_hold <= ~issue_hold;
+          if (!issue_hold) begin
+            step <= step + 6'd1;
+            if (step == 6'd35) begin
+              step <= '0;
+              if (phase == PHASE_GROUP_A) begin
+                phase <= PHASE_STRIP_A;
+                address <= 8'd8;
+                column_write_element <= strip_base + 8'd8;
+              end else if (strip == 4'd0) begin
+                phase <= PHASE_DRAIN_B;
+              end else begin
+                phase <= PHASE_STRIP_B;
+                address <= strip_b_first;
+                column_write_element <= strip_b_first;
+                column_read_element <= strip_b_first;
+              end
             end
           end
         end
         PHASE_STRIP_A, PHASE_STRIP_B: begin
-          step <= step + 6'd1;
-          if (step == 6'd7) begin
-            step <= '0;
-            address <= address + 8'd1;
-            if (phase == PHASE_STRIP_A && address == strip_a_last) begin
-              phase <= PHASE_DRAIN_A;
-            end
-            if (phase == PHASE_STRIP_B && address == 8'd255) begin
-              phase <= PHASE_DRAIN_B;
+          issue_hold <= ~issue_hold;
+          if (!issue_hold) begin
+            step <= step + 6'd1;
+            if (step == 6'd7) begin
+              step <= '0;
+              address <= address + 8'd1;
+              if (phase == PHASE_STRIP_A && address == strip_a_last) begin
+                phase <= PHASE_DRAIN_A;
+              end
+              if (phase == PHASE_STRIP_B && address == 8'd255) begin
+                phase <= PHASE_DRAIN_B;
+              end
             end
           end
         end
@@ -384,11 +390,13 @@ module acm_solve (
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
       tag_valid <= '0;
-      column_write_pending <= 1'b0;
     end else begin
       tag_valid <= {tag_valid[TAG_STAGES-2:0], issue_valid};
-      column_write_pending <= tag_valid[AT_ACCUMULATE] & tag[AT_ACCUMULATE].column & tag[AT_ACCUMULATE].last & ~aborting;
     end
+  end
+
+  for (genvar stage = 0; stage < TAG_STAGES - 1; stage++) begin : g_slot
+    assign slot_valid[stage] = tag_valid[stage] | (tag_valid[stage+1] & ~tag[stage+1].autocorrelation);
   end
 
   // gain loads
@@ -430,25 +438,18 @@ module acm_solve (
     end
   end
 
-  // entry select
-  always_comb begin
-    answered_word = '0;
-    for (int bank = 0; bank < 4; bank++) begin
-      if (bank_read_valid[bank]) begin
-        answered_word = answered_word | bank_read_data[bank];
-      end
-    end
-  end
+  // entry select and rounding, shared with the readout
+  assign entry_select = tag_valid[AT_SELECT];
+  assign entry_autocorrelation = tag[AT_SELECT].autocorrelation;
+  assign entry_position = tag[AT_SELECT].position;
+  assign entry_round = tag_valid[AT_ROUND];
 
+  // model select
   always_comb begin
     if (tag[AT_SELECT].autocorrelation) begin
-      selected_real = answered_word[32*tag[AT_SELECT].position +: 32];
-      selected_imag = '0;
       model_byte = {tag[AT_SELECT].bank, tag[AT_SELECT].position};
       model_imag_byte = model_byte;
     end else begin
-      selected_real = answered_word[64*tag[AT_SELECT].position[0] +: 32];
-      selected_imag = answered_word[64*tag[AT_SELECT].position[0]+32 +: 32];
       model_byte = {tag[AT_SELECT].bank, tag[AT_SELECT].position[0], 1'b0};
       model_imag_byte = {tag[AT_SELECT].bank, tag[AT_SELECT].position[0], 1'b1};
     end
@@ -466,40 +467,9 @@ module acm_solve (
   );
 
   always_ff @(posedge select_clock) begin
-    entry_real <= selected_real;
-    entry_imag <= selected_imag;
     model_real <= selected_model_real;
     model_imag <= selected_model_imag;
   end
-
-  // shift, round and saturate
-  acm_round #(
-    .INPUT_WIDTH  (32),
-    .OUTPUT_WIDTH (16),
-    .SATURATE     (1'b1)
-  ) u_round_real (
-    .clock   (core_clk),
-    .reset_n (core_reset_n),
-    .scan_en (scan_en),
-    .enable  (tag_valid[AT_ROUND]),
-    .value   (entry_real),
-    .shift   (shift),
-    .result  (rounded_real)
-  );
-
-  acm_round #(
-    .INPUT_WIDTH  (32),
-    .OUTPUT_WIDTH (16),
-    .SATURATE     (1'b1)
-  ) u_round_imag (
-    .clock   (core_clk),
-    .reset_n (core_reset_n),
-    .scan_en (scan_en),
-    .enable  (tag_valid[AT_ROUND]),
-    .value   (entry_imag),
-    .shift   (shift),
-    .result  (rounded_imag)
-  );
 
   acm_clock_gate u_model_gate (
     .clock       (core_clk),
@@ -525,13 +495,13 @@ module acm_solve (
     .reset_n        (core_reset_n),
     .scan_en        (scan_en),
     .product_enable (tag_valid[AT_PRODUCT]),
-    .sum_enable     (tag_valid[AT_GAIN]),
+    .sum_enable     (tag_valid[AT_MODEL_SUM]),
     .a_real         (rounded_real),
     .a_imag         (rounded_imag),
     .b_real         (model_real_delayed),
     .b_imag         (model_imag_delayed),
-    .result_real    (x_real),
-    .result_imag    (x_imag)
+    .result_real    (product_value_real),
+    .result_imag    (product_value_imag)
   );
 
   assign model_square_a[0] = model_real_delayed;
@@ -549,7 +519,7 @@ module acm_solve (
     .reset_n        (core_reset_n),
     .scan_en        (scan_en),
     .product_enable (tag_valid[AT_PRODUCT]),
-    .sum_enable     (tag_valid[AT_GAIN]),
+    .sum_enable     (tag_valid[AT_MODEL_SUM]),
     .a              (model_square_a),
     .b              (model_square_b),
     .result         (model_square)
@@ -580,7 +550,7 @@ module acm_solve (
   for (genvar row = 0; row < 8; row++) begin : g_row_gain
     logic        row_gain_clock;
     logic [31:0] gain;
-    logic [31:0] gain_square;
+    logic [31:0] square;
 
     acm_clock_gate u_gate (
       .clock       (core_clk),
@@ -592,11 +562,11 @@ module acm_solve (
 
     always_ff @(posedge row_gain_clock) begin
       gain <= gains_read_data;
-      gain_square <= gain_square_result;
+      square <= gain_square_result;
     end
 
     assign row_gain[row] = gain;
-    assign row_gain_square[row] = gain_square;
+    assign row_gain_square[row] = square;
   end
 
   logic column_gain_clock;
@@ -614,69 +584,57 @@ module acm_solve (
     column_gain_square <= gain_square_result;
   end
 
-  // gains of the other element
+  // gain of the other element
+  // the q side takes conj(x) * g_p, which the shared multiplier forms from g_p with its parts exchanged
+  assign p_gain = row_gain[tag[AT_SCALE].p_row];
+
+  always_comb begin
+    if (tag_valid[AT_SCALE]) begin
+      product_gain = {p_gain[15:0], p_gain[31:16]};
+    end else if (tag[AT_LOAD].column) begin
+      product_gain = column_gain;
+    end else begin
+      product_gain = row_gain[tag[AT_LOAD].q_row];
+    end
+  end
+
+  // numerator products x * g_q and conj(x) * g_p
+  assign product_load = slot_valid[AT_LOAD];
+  assign product_swap = tag_valid[AT_SCALE];
+
+  // denominator products, in step with the numerator products
+  acm_clock_gate u_square_gate (
+    .clock       (core_clk),
+    .enable      (tag_valid[AT_LOAD]),
+    .reset_n     (core_reset_n),
+    .scan_en     (scan_en),
+    .gated_clock (square_clock)
+  );
+
+  always_ff @(posedge square_clock) begin
+    model_square_delayed <= model_square;
+  end
+
   acm_clock_gate u_gain_select_gate (
     .clock       (core_clk),
-    .enable      (tag_valid[AT_GAIN]),
+    .enable      (slot_valid[AT_LOAD]),
     .reset_n     (core_reset_n),
     .scan_en     (scan_en),
     .gated_clock (gain_select_clock)
   );
 
   always_ff @(posedge gain_select_clock) begin
-    if (tag[AT_GAIN].column) begin
-      p_gain <= column_gain;
-      p_gain_square <= column_gain_square;
+    if (tag_valid[AT_SCALE]) begin
+      gain_square <= row_gain_square[tag[AT_SCALE].p_row];
+    end else if (tag[AT_LOAD].column) begin
+      gain_square <= column_gain_square;
     end else begin
-      p_gain <= row_gain[tag[AT_GAIN].q_row];
-      p_gain_square <= row_gain_square[tag[AT_GAIN].q_row];
+      gain_square <= row_gain_square[tag[AT_LOAD].q_row];
     end
-    q_gain <= row_gain[tag[AT_GAIN].p_row];
-    q_gain_square <= row_gain_square[tag[AT_GAIN].p_row];
   end
 
-  // numerator products x * g_q and conj(x) * g_p
-  acm_complex_multiplier #(
-    .A_WIDTH      (25),
-    .B_WIDTH      (16),
-    .RESULT_WIDTH (41)
-  ) u_p_product (
-    .clock          (core_clk),
-    .reset_n        (core_reset_n),
-    .scan_en        (scan_en),
-    .product_enable (tag_valid[AT_SCALE]),
-    .sum_enable     (tag_valid[AT_SCALE_SUM]),
-    .a_real         (x_real),
-    .a_imag         (x_imag),
-    .b_real         (p_gain[15:0]),
-    .b_imag         (p_gain[31:16]),
-    .result_real    (p_product_real),
-    .result_imag    (p_product_imag)
-  );
-
-  acm_complex_multiplier #(
-    .A_WIDTH      (25),
-    .B_WIDTH      (16),
-    .CONJUGATE_A  (1'b1),
-    .RESULT_WIDTH (41)
-  ) u_q_product (
-    .clock          (core_clk),
-    .reset_n        (core_reset_n),
-    .scan_en        (scan_en),
-    .product_enable (tag_valid[AT_SCALE]),
-    .sum_enable     (tag_valid[AT_SCALE_SUM]),
-    .a_real         (x_real),
-    .a_imag         (x_imag),
-    .b_real         (q_gain[15:0]),
-    .b_imag         (q_gain[31:16]),
-    .result_real    (q_product_real),
-    .result_imag    (q_product_imag)
-  );
-
-  // denominator products
-  assign energy_a[0] = model_square;
-  assign p_energy_b[0] = p_gain_square;
-  assign q_energy_b[0] = q_gain_square;
+  assign energy_a[0] = model_square_delayed;
+  assign energy_b[0] = gain_square;
 
   acm_multiplier #(
     .A_WIDTH      (16),
@@ -684,159 +642,83 @@ module acm_solve (
     .A_SIGNED     (1'b0),
     .B_SIGNED     (1'b0),
     .RESULT_WIDTH (48)
-  ) u_p_energy (
+  ) u_energy (
     .clock          (core_clk),
     .reset_n        (core_reset_n),
     .scan_en        (scan_en),
-    .product_enable (tag_valid[AT_SCALE]),
-    .sum_enable     (tag_valid[AT_SCALE_SUM]),
+    .product_enable (slot_valid[AT_SCALE]),
+    .sum_enable     (slot_valid[AT_SCALE_SUM]),
     .a              (energy_a),
-    .b              (p_energy_b),
-    .result         (p_energy_product)
-  );
-
-  acm_multiplier #(
-    .A_WIDTH      (16),
-    .B_WIDTH      (32),
-    .A_SIGNED     (1'b0),
-    .B_SIGNED     (1'b0),
-    .RESULT_WIDTH (48)
-  ) u_q_energy (
-    .clock          (core_clk),
-    .reset_n        (core_reset_n),
-    .scan_en        (scan_en),
-    .product_enable (tag_valid[AT_SCALE]),
-    .sum_enable     (tag_valid[AT_SCALE_SUM]),
-    .a              (energy_a),
-    .b              (q_energy_b),
-    .result         (q_energy_product)
-  );
-
-  // drop the gain fraction
-  acm_round #(
-    .INPUT_WIDTH  (41),
-    .OUTPUT_WIDTH (27),
-    .SATURATE     (1'b0)
-  ) u_p_round_real (
-    .clock   (core_clk),
-    .reset_n (core_reset_n),
-    .scan_en (scan_en),
-    .enable  (tag_valid[AT_CONTRIBUTION]),
-    .value   (p_product_real),
-    .shift   (5'd14),
-    .result  (p_numerator_real)
-  );
-
-  acm_round #(
-    .INPUT_WIDTH  (41),
-    .OUTPUT_WIDTH (27),
-    .SATURATE     (1'b0)
-  ) u_p_round_imag (
-    .clock   (core_clk),
-    .reset_n (core_reset_n),
-    .scan_en (scan_en),
-    .enable  (tag_valid[AT_CONTRIBUTION]),
-    .value   (p_product_imag),
-    .shift   (5'd14),
-    .result  (p_numerator_imag)
+    .b              (energy_b),
+    .result         (energy_product)
   );
 
   acm_round #(
     .INPUT_WIDTH  (48),
     .OUTPUT_WIDTH (20),
     .SATURATE     (1'b0)
-  ) u_p_round_energy (
+  ) u_round_energy (
     .clock   (core_clk),
     .reset_n (core_reset_n),
     .scan_en (scan_en),
-    .enable  (tag_valid[AT_CONTRIBUTION]),
-    .value   (p_energy_product),
+    .enable  (slot_valid[AT_CONTRIBUTION]),
+    .value   (energy_product),
     .shift   (5'd28),
-    .result  (p_denominator)
-  );
-
-  acm_round #(
-    .INPUT_WIDTH  (41),
-    .OUTPUT_WIDTH (27),
-    .SATURATE     (1'b0)
-  ) u_q_round_real (
-    .clock   (core_clk),
-    .reset_n (core_reset_n),
-    .scan_en (scan_en),
-    .enable  (tag_valid[AT_CONTRIBUTION]),
-    .value   (q_product_real),
-    .shift   (5'd14),
-    .result  (q_numerator_real)
-  );
-
-  acm_round #(
-    .INPUT_WIDTH  (41),
-    .OUTPUT_WIDTH (27),
-    .SATURATE     (1'b0)
-  ) u_q_round_imag (
-    .clock   (core_clk),
-    .reset_n (core_reset_n),
-    .scan_en (scan_en),
-    .enable  (tag_valid[AT_CONTRIBUTION]),
-    .value   (q_product_imag),
-    .shift   (5'd14),
-    .result  (q_numerator_imag)
-  );
-
-  acm_round #(
-    .INPUT_WIDTH  (48),
-    .OUTPUT_WIDTH (20),
-    .SATURATE     (1'b0)
-  ) u_q_round_energy (
-    .clock   (core_clk),
-    .reset_n (core_reset_n),
-    .scan_en (scan_en),
-    .enable  (tag_valid[AT_CONTRIBUTION]),
-    .value   (q_energy_product),
-    .shift   (5'd28),
-    .result  (q_denominator)
+    .result  (denominator)
   );
 
   // accumulate
-  // p always lands in a row register, q in a row inside a group and in the column accumulator in a strip
-  assign accumulate_valid = tag_valid[AT_ACCUMULATE];
-  assign q_to_row = ~tag[AT_ACCUMULATE].column & ~tag[AT_ACCUMULATE].autocorrelation;
-  assign row_load = sums_valid[2] & ~sums_element[2];
+  // p lands in a row register, and q in a row inside a group or in the column accumulator in a strip. The target
+  // is decoded a cycle ahead to keep the row update to its add.
+  assign next_column = tag_valid[AT_ACCUMULATE] & tag[AT_ACCUMULATE].column;
+  assign next_row = tag_valid[AT_ACCUMULATE] ? tag[AT_ACCUMULATE].q_row : tag[AT_CONTRIBUTION].p_row;
 
-  always_comb begin
-    p_base = row_valid[tag[AT_ACCUMULATE].p_row] ? row_sums[tag[AT_ACCUMULATE].p_row] : '0;
-    if (!tag[AT_ACCUMULATE].column) begin
-      q_base = row_valid[tag[AT_ACCUMULATE].q_row] ? row_sums[tag[AT_ACCUMULATE].q_row] : '0;
-    end else if (!tag[AT_ACCUMULATE].first) begin
-      q_base = column_sums;
-    end else if (second_half) begin
-      q_base = sums_read_data[119:0];
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      accumulate_row <= '0;
+      accumulate_column <= 1'b0;
     end else begin
-      q_base = '0;
+      accumulate_row <= (slot_valid[AT_CONTRIBUTION] & ~next_column) ? 8'b1 << next_row : 8'b0;
+      accumulate_column <= slot_valid[AT_CONTRIBUTION] & next_column;
     end
   end
 
-  assign p_total[39:0] = p_base[39:0] + 40'($signed(p_numerator_real));
-  assign p_total[79:40] = p_base[79:40] + 40'($signed(p_numerator_imag));
-  assign p_total[119:80] = p_base[119:80] + 40'(p_denominator);
-  assign q_total[39:0] = q_base[39:0] + 40'($signed(q_numerator_real));
-  assign q_total[79:40] = q_base[79:40] + 40'($signed(q_numerator_imag));
-  assign q_total[119:80] = q_base[119:80] + 40'(q_denominator);
+  always_ff @(posedge core_clk) begin
+    accumulate_last <= tag[AT_ACCUMULATE].last;
+    base_column <= next_column & ~tag[AT_ACCUMULATE].first;
+    base_memory <= next_column & tag[AT_ACCUMULATE].first & second_half;
+  end
+
+  always_comb begin
+    base = '0;
+    for (int row = 0; row < 8; row++) begin
+      if (accumulate_row[row] && row_valid[row]) begin
+        base = base | row_sums[row];
+      end
+    end
+    if (base_column) begin
+      base = base | column_sums;
+    end
+    if (base_memory) begin
+      base = base | sums_read_data[119:0];
+    end
+  end
+
+  assign total[39:0] = base[39:0] + 40'($signed(product_real));
+  assign total[79:40] = base[79:40] + 40'($signed(product_imag));
+  assign total[119:80] = base[119:80] + 40'(denominator);
+  assign row_load = sums_valid[2] & ~sums_element[2];
 
   for (genvar row = 0; row < 8; row++) begin : g_row_sums
-    logic         p_hit;
-    logic         q_hit;
     logic         load;
     logic         row_clock;
     logic [119:0] sums;
 
-    assign p_hit = accumulate_valid && tag[AT_ACCUMULATE].p_row == 3'(row);
-    assign q_hit = accumulate_valid && q_to_row && tag[AT_ACCUMULATE].q_row == 3'(row);
     assign load = row_load && sums_row[2] == 3'(row);
 
     acm_clock_gate u_gate (
       .clock       (core_clk),
-      .enable      (p_hit | q_hit | load),
+      .enable      (accumulate_row[row] | load),
       .reset_n     (core_reset_n),
       .scan_en     (scan_en),
       .gated_clock (row_clock)
@@ -845,10 +727,8 @@ module acm_solve (
     always_ff @(posedge row_clock) begin
       if (load) begin
         sums <= sums_read_data[119:0];
-      end else if (p_hit) begin
-        sums <= p_total;
       end else begin
-        sums <= q_total;
+        sums <= total;
       end
     end
 
@@ -857,7 +737,7 @@ module acm_solve (
     always_ff @(posedge core_clk) begin
       if (phase == PHASE_IDLE) begin
         row_valid[row] <= 1'b0;
-      end else if (p_hit | q_hit | load) begin
+      end else if (accumulate_row[row] | load) begin
         row_valid[row] <= 1'b1;
       end
     end
@@ -867,19 +747,27 @@ module acm_solve (
 
   acm_clock_gate u_column_gate (
     .clock       (core_clk),
-    .enable      (accumulate_valid & tag[AT_ACCUMULATE].column),
+    .enable      (accumulate_column),
     .reset_n     (core_reset_n),
     .scan_en     (scan_en),
     .gated_clock (column_clock)
   );
 
   always_ff @(posedge column_clock) begin
-    column_sums <= q_total;
+    column_sums <= total;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      column_write_pending <= 1'b0;
+    end else begin
+      column_write_pending <= accumulate_column & accumulate_last & ~aborting;
+    end
   end
 
   // sums memory
-  // a column base read lands as the first entry of its column accumulates, and the column is written the
-  // cycle after its last entry, so reads and writes fall on different cycles of every eight-cycle column
+  // a column base read lands a cycle before the q side of the column's first entry accumulates, and the column
+  // before is written three cycles after the read, so reads and writes fall on different cycles of every column
   assign base_read = tag_valid[AT_SCALE] & tag[AT_SCALE].column & tag[AT_SCALE].first & second_half & ~aborting;
   assign sums_request = row_read_issue | (element_issue & ~element_zero) | write_phase | column_write_pending | base_read;
   assign sums_write = write_phase | column_write_pending;
