@@ -1,0 +1,44 @@
+Runs
+====
+
+Each row is one run of the flow from a clean build folder. WNS and TNS are setup at the SS corner in the func mode,
+with 5% derates and 30 ps of uncertainty. Before the clock tree, clocks are ideal and hold is not judged. Overflow is
+the global route's count of gcell edges short of tracks. A record of each run that decided something sits beside
+this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Cells (placed)
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2, cells and macros)
+     - Record
+   * - place-01
+     - 1424c06
+     - placement
+     - 67,282
+     - +19.8
+     - 0
+     - not judged
+     - 2
+     - not run
+     - 23,382
+     - place-01.rst
+   * - place-02
+     - 0f7f654
+     - placement
+     - 51,038
+     - +29.5
+     - 0
+     - not judged
+     - 7
+     - not run
+     - 20,778
+     - place-02.rst
