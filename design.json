@@ -82,7 +82,8 @@
       "+test=strips +seed=2",
       "+test=strips +seed=3",
       "+test=extremes"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/acm_model_pkg.sv",

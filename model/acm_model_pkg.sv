@@ -1,5 +1,8 @@
 package acm_model_pkg;
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   localparam int ELEMENTS = 256;
   localparam int ENTRIES = 2056;
   localparam int WORDS = 1024;
@@ -295,10 +298,8 @@ package acm_model_pkg;
 
     function void sums_beats();
       beats.delete();
-      for (int e = 0; e < ELEMENTS; e++) begin
-        for (int k = 0; k < 3; k++) begin
-          beats.push_back('{data: sums[e][k], last: (e == ELEMENTS - 1 && k == 2)});
-        end
+      for (int i = 0; i < SUMS_BEATS; i++) begin
+        beats.push_back('{data: sums[i / 3][i % 3], last: (i == SUMS_BEATS - 1)});
       end
     endfunction
 

@@ -1,5 +1,4 @@
 #!/usr/bin/env bash
-# Builds the testbench with Verilator and runs each of its runs as sign-off does.
 # usage: scripts/run_bench.sh [--lanes N] [--build DIR] [--rtl DIR] [PLUSARGS ...]
 set -u
 
@@ -53,7 +52,7 @@ if [ -n "$lanes" ]; then
   done
 fi
 
-if ! verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
+if ! verilator --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style \
     --top-module acm_tb --Mdir "$build/obj" -o acm_tb \
     model/acm_model_pkg.sv tb/models/*.sv "${sources[@]}" \
     tb/acm_pins.sv tb/acm_bench_pkg.sv tb/acm_tb.sv \

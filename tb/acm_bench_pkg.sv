@@ -547,6 +547,9 @@ package acm_bench_pkg;
 
     task automatic read_status(output bit [31:0] status);
       read_register(ADDR_STATUS, status);
+      if (status[31:11] != 0 || status[3] || (status[COMPLETE] && status[ABORTED])) begin
+        fail($sformatf("STATUS %h is not a possible state", status));
+      end
     endtask
 
     task automatic check_status(bit [31:0] status, bit [31:0] mask, bit [31:0] value, string what);
@@ -733,9 +736,12 @@ package acm_bench_pkg;
       idle_percent = idle;
     endtask
 
+    // with whole_samples clear, a sample already started runs on across the command, and its beats must be ignored
+    bit whole_samples = 1'b1;
+
     task automatic hold_band(int band);
       band_hold[band] = 1'b1;
-      while (band_active[band]) begin
+      while (band_active[band] && whole_samples) begin
         @(negedge pins.cfg_clk);
       end
     endtask
@@ -768,8 +774,8 @@ package acm_bench_pkg;
       bit [31:0] status;
       int integrated;
       sample_t block [BLOCK_SAMPLES];
-      wait_idle(5000, "integration", status);
-      check_status(status, 32'hf7, {24'h0, 1'b0, overrun, framing, 1'b1, 4'h0}, "integration done");
+      wait_idle(2000, "integration", status);
+      check_status(status, 32'hf7, (1 << COMPLETE) | (32'(framing) << FRAMING) | (32'(overrun) << OVERRUN), "integration done");
       capture_armed = 1'b0;
       integrated = 0;
       for (int b = 0; integrated <= integration_length; b++) begin
@@ -813,7 +819,7 @@ package acm_bench_pkg;
 
     task automatic end_output(string what);
       bit [31:0] status;
-      wait_idle(5000, what, status);
+      wait_idle(2000, what, status);
       check_status(status, 32'h7, 32'h0, {what, " done"});
       end_result(what);
     endtask
@@ -971,7 +977,7 @@ package acm_bench_pkg;
       if (probe.corrected_entry(1, 1, 0) != {16'h0, 16'd13} || probe.corrected_entry(1, 0, 8) != {16'hffe4, 16'hfff6}) begin
         fail("model: correction with unit gains");
       end
-      probe.sky_model[0] = {112'h0, 8'h01, 8'h01, 56'h0, 8'h02};
+      probe.sky_model[0] = {48'h0, 8'h01, 8'h01, 56'h0, 8'h02};
       probe.solve_sums(1, 0);
       if (probe.sums[8][0] != 14 || probe.sums[8][1] != -18 || probe.sums[8][2] != 6 || probe.sums[9][0] != -38
           || probe.sums[9][1] != 18 || probe.sums[9][2] != 2 || probe.sums[7][2] != 0 || probe.sums_touched[7]) begin
@@ -986,6 +992,7 @@ package acm_bench_pkg;
       int band;
       band = random_range(0, 4);
       set_streams(5'b11111, 320, 1'b0, 0);
+      whole_samples = 1'b0;
       ready_mode = 0;
       set_register(ADDR_SHIFT, 5);
       begin_integration(band, random_range(0, 15), 2);
@@ -1008,6 +1015,7 @@ package acm_bench_pkg;
         2: strip = 15;
         default: strip = random_range(1, 14);
       endcase
+      whole_samples = (seed != 3);
       set_streams(5'b11111, 320, 1'b1, 0);
       set_register(ADDR_SHIFT, random_range(0, 12));
       load_gains(0);
@@ -1066,7 +1074,6 @@ package acm_bench_pkg;
 
     task automatic test_framing();
       int band;
-      bit [31:0] status;
       band = random_range(0, 4);
       set_streams((1 << band) | (1 << ((band + 1) % BANDS)) | (1 << ((band + 3) % BANDS)), 320, 1'b1, 5);
       fixed_enable = 1'b1;
@@ -1172,7 +1179,7 @@ package acm_bench_pkg;
         repeat (20) @(negedge pins.cfg_clk);
         ready_mode = 0;
       end
-      wait_idle(5000, what, status);
+      wait_idle(2000, what, status);
       check_status(status, 32'h7, 32'h0, {what, " done"});
       if (beats_seen - beats_before > ABORT_BEATS) begin
         fail($sformatf("%s: %0d beats left after the abort", what, beats_seen - beats_before));
@@ -1266,7 +1273,7 @@ package acm_bench_pkg;
         @(negedge pins.cfg_clk);
       end
       issue_command(OP_ABORT, 1'b0, "abort of integration", status);
-      wait_idle(5000, "aborted integration", status);
+      wait_idle(2000, "aborted integration", status);
       check_status(status, 32'hf7, 32'h80, "aborted integration");
       capture_armed = 1'b0;
       banks_known = 1'b0;
@@ -1344,7 +1351,6 @@ package acm_bench_pkg;
 
     task automatic test_core_reset();
       bit [31:0] status;
-      bit [31:0] window_before;
       bit taken;
       int band;
       int strip;
@@ -1548,7 +1554,7 @@ package acm_bench_pkg;
 
     task automatic watchdog();
       real limit;
-      limit = 4.0e6;
+      limit = 1.0e6;
       void'($value$plusargs("watchdog_ns=%f", limit));
       #(limit);
       $display("BENCH ERROR %s: watchdog after %0.0f ns", test_name, $realtime);
