@@ -11,7 +11,16 @@ SDC_ALL = $(wildcard constraints/*.sdc)
 
 FLOORPLAN_SCRIPT = flow/floorplan.tcl
 PLACE_SCRIPT = flow/place.tcl
-LAYOUT_SCRIPTS = $(wildcard flow/*.tcl)
+CTS_SCRIPT = flow/cts.tcl
+ROUTE_SCRIPT = flow/route.tcl
+FINISH_SCRIPT = flow/finish.tcl
+GDS_SCRIPT = flow/gds.py
+# each stage depends on the scripts it sources, so that editing a later stage keeps the earlier databases
+FLOORPLAN_DEPS = flow/settings.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl
+PLACE_DEPS = flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl
+CTS_DEPS = flow/settings.tcl flow/corners.tcl flow/cts.tcl $(wildcard tools/hooks/cts.tcl)
+ROUTE_DEPS = flow/settings.tcl flow/corners.tcl flow/route.tcl $(wildcard tools/hooks/route.tcl)
+FINISH_DEPS = flow/settings.tcl flow/corners.tcl flow/finish.tcl
 EQUIV_NETLIST = $(RESULTS)/place.v
 
 BENCH_TOP = acm_tb
@@ -29,7 +38,7 @@ export SDC_FILE = $(abspath $(SDC_FUNC))
 export THREADS
 export FLOW_HOME
 
-.PHONY: all synth floorplan place equivalence bench check clean views pair own-checks check-cases
+.PHONY: all synth floorplan place cts route finish gds equivalence bench check clean views pair own-checks check-cases
 .PHONY: clock-check vt-check final-floorplan scan-check unknown-check
 .PHONY: ci check-floorplan check-floorplan-cases picture
 .DELETE_ON_ERROR:
@@ -42,6 +51,14 @@ floorplan: $(RESULTS)/floorplan.odb
 
 place: $(RESULTS)/place.odb
 
+cts: $(RESULTS)/cts.odb
+
+route: $(RESULTS)/route.odb
+
+finish: $(RESULTS)/final.def
+
+gds: $(RESULTS)/final.gds
+
 $(RESULTS):
 	mkdir -p $@
 
@@ -49,11 +66,28 @@ $(RESULTS)/synth.v: $(RTL) $(SDC_ALL) $(SYNTH_SCRIPT) tools/tools.mk | $(RESULTS
 	$(call synthesize,$(SDC_FUNC),$(RTL)) > $(RESULTS)/synth.log 2>&1 || (tail -20 $(RESULTS)/synth.log; exit 1)
 	cat $(RESULTS)/synth_summary.txt
 
-$(RESULTS)/floorplan.odb: $(RESULTS)/synth.v $(LAYOUT_SCRIPTS) $(SDC_ALL)
+$(RESULTS)/floorplan.odb: $(RESULTS)/synth.v $(FLOORPLAN_DEPS) $(SDC_ALL)
 	$(call layout,floorplan,$(FLOORPLAN_SCRIPT))
 
-$(RESULTS)/place.odb: $(RESULTS)/floorplan.odb $(LAYOUT_SCRIPTS) $(SDC_ALL)
+$(RESULTS)/place.odb: $(RESULTS)/floorplan.odb $(PLACE_DEPS) $(SDC_ALL)
 	$(call layout,place,$(PLACE_SCRIPT))
+
+$(RESULTS)/cts.odb: $(RESULTS)/place.odb $(CTS_DEPS) $(SDC_ALL)
+	$(call layout,cts,$(CTS_SCRIPT))
+
+$(RESULTS)/route.odb: $(RESULTS)/cts.odb $(ROUTE_DEPS) $(SDC_ALL)
+	$(call layout,route,$(ROUTE_SCRIPT))
+
+# the final database, DEF, netlist and parasitics, with their checks
+$(RESULTS)/final.def: $(RESULTS)/route.odb $(FINISH_DEPS) $(SDC_ALL)
+	$(call layout,finish,$(FINISH_SCRIPT))
+
+$(RESULTS)/final.odb $(RESULTS)/final.v: $(RESULTS)/final.def ;
+
+# the kit's cell layouts merged into the final DEF by KLayout
+$(RESULTS)/final.gds: $(RESULTS)/final.def $(GDS_SCRIPT)
+	klayout -zz -rd def_file=$< -rd gds_file=$@ -rd platform_dir=$(PLATFORM_DIR) -rd design=acm -r $(GDS_SCRIPT) \
+	  > $(RESULTS)/gds.log 2>&1 || (tail -20 $(RESULTS)/gds.log; exit 1)
 
 $(RESULTS)/place.v $(RESULTS)/place.def: $(RESULTS)/place.odb ;
 
@@ -88,11 +122,11 @@ VIEW_FILES = $(addprefix $(VIEWS)/,acm.lef acm.v acm.sdc acm.gds) \
 
 views: $(VIEW_FILES)
 
-$(VIEWS)/acm_%.lib $(VIEWS)/acm_%.spef: $(RESULTS)/final.odb $(VIEWS_SCRIPT) $(SDC_ALL)
+$(VIEWS)/acm_%.lib $(VIEWS)/acm_%.spef: $(RESULTS)/final.def $(VIEWS_SCRIPT) $(SDC_ALL)
 	mkdir -p $(VIEWS)
 	VIEW_STEP=$* $(call layout,views_$*,$(VIEWS_SCRIPT))
 
-$(VIEWS)/acm.lef $(VIEWS)/acm.v $(VIEWS)/acm.sdc &: $(VIEWS)/acm_ss.spef $(RESULTS)/final.odb $(VIEWS_SCRIPT) $(SDC_ALL)
+$(VIEWS)/acm.lef $(VIEWS)/acm.v $(VIEWS)/acm.sdc &: $(RESULTS)/final.def $(VIEWS_SCRIPT) $(SDC_ALL)
 	VIEW_STEP=block $(call layout,views_block,$(VIEWS_SCRIPT))
 
 $(VIEWS)/acm.gds: $(RESULTS)/final.gds
@@ -111,11 +145,11 @@ $(RESULTS)/pair/%.pass: $(VIEWS)/acm_%.lib $(VIEWS)/acm_%.spef $(PAIR_INPUTS)
 
 # the project's own checks of the final layout and netlist
 SRAM_POWER_VIEWS = $(RESULTS)/sram/fakeram_256x128.lib $(RESULTS)/sram/fakeram_256x64.lib
-UNKNOWN_SOURCES = $(RTL) $(sort $(wildcard tb/models/*.sv)) scripts/unknown_outputs.sv
+UNKNOWN_SOURCES = $(RTL) $(sort $(wildcard tb/models/*.sv)) scripts/acm_unknown_outputs.sv
 
 own-checks: clock-check vt-check final-floorplan scan-check unknown-check $(SRAM_POWER_VIEWS)
 
-clock-check: $(RESULTS)/final.odb
+clock-check: $(RESULTS)/final.def
 	$(call layout,clock_tree,scripts/clock_tree.tcl) > /dev/null || (tail -8 $(RESULTS)/clock_tree.log; exit 1)
 	grep -e '^core_clk' -e '^cfg_clk' -e '^clock tree' $(RESULTS)/clock_tree.log
 
@@ -124,6 +158,8 @@ vt-check: $(VIEWS)/acm.v
 
 final-floorplan: $(RESULTS)/final.def
 	CHECK_DEF=$< $(call layout,final_floorplan,flow/check_floorplan.tcl)
+
+$(RESULTS)/scan_chains.txt: $(RESULTS)/place.odb ;
 
 scan-check: $(VIEWS)/acm.v $(RESULTS)/scan_chains.txt
 	tclsh scripts/scan_shift.tcl $^ $(RESULTS)/scan_shift
@@ -141,15 +177,15 @@ $(SRAM_POWER_VIEWS) &: scripts/sram_power_views.tcl
 CASES = $(RESULTS)/cases
 fails_on = ($(1)) > $(CASES)/$(2).log 2>&1; test $$? -ne 0 && grep -q '$(3): FAIL' $(CASES)/$(2).log && echo "$(2): failed as it should"
 
-check-cases: $(VIEWS)/acm.v $(VIEWS)/acm_ss.lib $(RESULTS)/final.odb $(RESULTS)/final.def
+check-cases: $(VIEWS)/acm.v $(VIEWS)/acm_ss.lib $(VIEWS)/acm_ss.spef $(RESULTS)/final.def
 	mkdir -p $(CASES)
 	$(call fails_on,CHECK_CASE=tests/cases/clock_late_bank.tcl $(call layout,clock_tree_case,scripts/clock_tree.tcl),clock_tree,clock tree)
 	$(call fails_on,CHECK_CASE=tests/cases/vt_mix_fast_adders.tcl tclsh scripts/vt_mix.tcl $(VIEWS)/acm.v,vt_mix,vt mix)
-	$(call fails_on,CHECK_DEF=$(RESULTS)/final.def CHECK_CASE=tests/cases/floorplan_tracks.tcl $(call layout,final_floorplan_case,flow/check_floorplan.tcl),final_floorplan,floorplan check)
 	$(call fails_on,CHECK_CASE=tests/cases/scan_cut_chain.tcl tclsh scripts/scan_shift.tcl $(VIEWS)/acm.v $(RESULTS)/scan_chains.txt $(CASES)/scan_shift,scan_shift,scan shift)
 	$(call fails_on,tclsh tests/cases/unknown_res_last.tcl rtl $(CASES)/rtl && $(call unknown_simulation,$(CASES)/rtl/*.sv $(filter-out rtl/%,$(UNKNOWN_SOURCES))),unknown_outputs,unknown outputs)
 	$(call fails_on,CHECK_CASE=tests/cases/sram_leakage_left.tcl tclsh scripts/sram_power_views.tcl $(CASES)/sram $(addprefix $(PLATFORM_DIR)/lib/NLDM/,$(notdir $(SRAM_POWER_VIEWS))),sram_power_views,sram power views)
 	$(call fails_on,tclsh tests/cases/pair_shifted_arc.tcl $(VIEWS)/acm_ss.lib $(CASES)/acm_ss.lib && PAIR_CORNER=ss PAIR_MODEL=$(CASES)/acm_ss.lib $(call layout,pair_ss_case,flow/pair.tcl),pair_ss,pair ss)
+	$(call fails_on,CHECK_DEF=$(RESULTS)/final.def CHECK_CASE=tests/cases/floorplan_tracks.tcl $(call layout,final_floorplan_case,flow/check_floorplan.tcl),final_floorplan,floorplan check)
 
 # the placed design against the floorplan and scan targets, and each broken case failing its own item
 FLOORPLAN_CASES = $(sort $(wildcard tests/cases/floorplan_*.tcl))

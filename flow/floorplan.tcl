@@ -104,10 +104,11 @@ foreach {role patterns half side} $macro_pairs {
   if {$half eq "south"} {
     set y $core_bottom
   } else {
-    set y [expr {$core_top - $height}]
+    # half a micron low, since moving the pins onto the M4 track grid may push a macro up
+    set y [expr {$core_top - $height - 0.5}]
   }
-  place_macro -macro_name [$west getName] -location [list $x $y] -orientation MY -exact
-  place_macro -macro_name [$east getName] -location [list [expr {$x + $width + $macro_channel}] $y] -orientation R0 -exact
+  place_macro -macro_name [$west getName] -location [list $x $y] -orientation MY
+  place_macro -macro_name [$east getName] -location [list [expr {$x + $width + $macro_channel}] $y] -orientation R0
 }
 
 # stream corridor midway between the south and north macro rows
@@ -132,7 +133,7 @@ lassign [macro_size $gains] width height
 set gains_x [snap [expr {($core_left + $core_right - $width) / 2.0}] $site_width]
 set gains_y [snap [expr {$corridor_top + $macro_halo}] $row_height]
 set orientation [expr {$gains_facing eq "west" ? "R0" : "MY"}]
-place_macro -macro_name [$gains getName] -location [list $gains_x $gains_y] -orientation $orientation -exact
+place_macro -macro_name [$gains getName] -location [list $gains_x $gains_y] -orientation $orientation
 
 foreach inst $macros {
   $inst setPlacementStatus FIRM
