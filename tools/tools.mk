@@ -3,6 +3,7 @@ SYNTH_SCRIPT = tools/synth.tcl
 synthesize = gatesyn --no-guess --run-record $(RESULTS)/synth.run.json $(SYNTH_SCRIPT) $(RESULTS) $(LANES) $(THREADS) $(1) $(2)
 
 # layout, one script a step; a script that finds a fault ends with an error
+export LAYOUT_HOOKS = $(abspath tools/hooks)
 layout = laypnr -no_init -no_splash -threads $(THREADS) -log $(RESULTS)/$(1).log -exit $(2)
 
 # simulation
