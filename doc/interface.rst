@@ -305,7 +305,8 @@ STATUS
 
 Bits 0 to 7 and bit 10 show the core's state. Bits 4 to 7 are cleared when the
 core takes an integrate command and by a core reset, and nothing else clears
-them. While bit 10 is set, bits 0 to 7 read 0.
+them. While bit 10 is set, bits 0 to 7 read 0, except that the first read
+showing bit 10 set can still show a bit as it was before the reset.
 
 Each of bits 0 to 7 and bit 10 reaches ``cfg_clk`` through a separate
 synchronizer. Bits that change in the same core cycle can therefore appear in
@@ -459,7 +460,8 @@ and changes nothing else.
      - see Abort
    * - 0, 5 to 7
      - none
-     - refused in all states
+     - Refused in all states. The core refuses them itself, so the access
+       takes as long as any other COMMAND write.
 
 Integrate
 ~~~~~~~~~
@@ -471,9 +473,9 @@ takes each sample of that band. Samples t = 0 to 7 in capture order form a
 block. Each complete block is integrated into the 2,056 entries of strip k,
 where the first block of an integration replaces the entries and later blocks
 add to them. After LENGTH+1 blocks have been integrated, busy falls and
-integration_complete rises. Beats of the band after the last block are
-ignored, except that the framing of the last sample is still checked
-(section Framing errors).
+integration_complete rises. Capture stops when the last block is handed to
+the lanes, and beats of the band after that are ignored, including any beat
+past the 64th of the last sample (section Framing errors).
 
 A block is complete when its sample 7 has received 64 beats, or, if sample 7 is
 short, when the next sample of the band begins.
@@ -539,10 +541,14 @@ An abort stops the running operation. No new read of the banks, sky model,
 gains or sums is issued, and beats already read still leave unchanged, so a
 beat with res_last may still leave if it was read before the abort. An
 integration stops at once, the contents of the banks become undefined, aborted
-rises and integration_complete stays 0. busy falls when all beats already read
-have been accepted, or for an integration when it has stopped. If ``res_ready`` stays low, busy stays high until it rises
-or the core is reset. An abort while idle does nothing and is not refused.
-Only an integration sets aborted.
+rises and integration_complete stays 0. For a solve or a readout, busy falls
+when all beats already read have been accepted. If ``res_ready`` stays low,
+busy stays high until it rises or the core is reset. For an integration, busy
+falls at most 16 ``core_clk`` cycles after the core takes the abort, and
+STATUS shows it at most three ``cfg_clk`` cycles later. A STATUS read that
+starts three ``cfg_clk`` cycles or more after the abort access was
+acknowledged therefore shows busy low. An abort while idle does nothing and is
+not refused. Only an integration sets aborted.
 
 Sky model and gains window
 --------------------------
@@ -701,11 +707,12 @@ involve the missing elements are undefined for that integration. The
 integration is not stopped and no block is dropped for a framing error.
 framing_error marks the integration as bad.
 
-The capture checks each sample it has taken until that sample ends, also for
-sample 7 of the last block. At the specified stream rate the next sample of
-the band begins long before the last pass ends, so a long final sample always
-sets framing_error before busy falls. A short sample 7 completes its block only
-when the next sample of the band begins, so the stream must go on until then.
+The capture checks each sample it takes until the sample ends, except the
+last sample of the integration. The last block is handed to the lanes as soon
+as its sample 7 has 64 beats, and the capture stops there, so beats past the
+64th of that sample are ignored and do not set framing_error. A short sample 7
+completes its block only when the next sample of the band begins, so the
+stream must go on until then, also after the last block.
 
 Overrun
 -------
@@ -716,9 +723,10 @@ block that completes while the lanes are still busy with the other buffer is
 dropped. It is not integrated and does not count toward LENGTH, overrun sets,
 and the capture fills the same buffer again with the next block.
 
-The lanes hold a buffer from the hand-over until the final slot of its pass has
-ended. Counted from the cycle in which the last beat of the handed block (or the
-beat that ends a short sample 7) is at ``stream_in``, they are busy for at least SPAN and at most SPAN + 32 cycles. A
+The lanes hold a buffer from the hand-over until its pass has ended and its
+last bank write has landed. Counted from the cycle in which the last beat of
+the handed block (or the beat that ends a short sample 7) is at
+``stream_in``, they are busy for at least SPAN and at most SPAN + 32 cycles. A
 block that completes inside that margin may be integrated or dropped. Overrun
 needs a stream faster than specified.
 
@@ -743,8 +751,9 @@ Requests that meet
        waits for busy low.
    * - abort as an operation ends
      - The order is free. Either the operation ends normally and the abort
-       does nothing, or the abort stops it. After an integration exactly one
-       of integration_complete and aborted is 1.
+       does nothing, as it does when the core takes it in the cycle in which
+       the operation ends, or the abort stops it. After an integration exactly
+       one of integration_complete and aborted is 1.
    * - abort during the drain of an earlier abort
      - Does nothing and is not refused.
    * - WINDOW_CMD as a solve or readout starts or ends
@@ -795,10 +804,11 @@ While ``core_rst_n`` is low and ``cfg_rst_n`` is high:
   the sky model and the gains keep their contents.
 * The pass-through keeps forwarding the stream.
 * The register port keeps working. Within three ``cfg_clk`` cycles after
-  ``core_rst_n`` falls, STATUS reads core_in_reset = 1 with bits 0 to 7 at 0.
-  From then on, writes to COMMAND and writes of 1 or 2 to WINDOW_CMD are
-  refused. The other registers are read and written normally, and SPAN keeps
-  its value.
+  ``core_rst_n`` falls, STATUS reads core_in_reset = 1 with bits 0 to 7 at 0
+  (section STATUS). From then on, writes to COMMAND and writes of 1 or 2 to
+  WINDOW_CMD are refused. The other registers are read and written normally.
+  SPAN keeps its value, except that the span of a pass that ended just before
+  the reset may or may not reach it, and it is always whole.
 * A COMMAND or WINDOW_CMD access that is waiting for the core when the core
   enters reset completes as refused. A window write so refused may already
   have reached the memory, so the word holds either its old or its new value,
@@ -809,9 +819,12 @@ The core leaves reset two or three ``core_clk`` cycles after ``core_rst_n``
 rises, and the register port sees the release up to three ``cfg_clk`` cycles
 later, when STATUS[10] falls. A write to COMMAND, or of 1 or 2 to WINDOW_CMD,
 that starts between the rise of ``core_rst_n`` and a STATUS read showing
-core_in_reset = 0 may be refused or served, and the order is free. Any other
-access in the first cycle after ``core_rst_n`` rises works normally, and so
-does any access that starts after a STATUS read has shown core_in_reset = 0.
+core_in_reset = 0 may be refused or served, and the order is free. Such an
+access is refused when it starts within about three ``cfg_clk`` cycles of the
+release, so the host reads STATUS until core_in_reset is 0 before its first
+command. Any other access in the first cycle after ``core_rst_n`` rises works
+normally, and so does any access that starts after a STATUS read has shown
+core_in_reset = 0.
 The first result beat after a core reset belongs to a command taken after
 it.
 

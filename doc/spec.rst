@@ -37,18 +37,23 @@ Block structure
      - ``core_clk``
    * - ``acm_integrator``
      - ``acm_capture``, ``acm_sample_store`` (``u_store0``, ``u_store1``),
-       ``acm_pass_sequencer``, ``acm_operand_tiles``, LANES × ``acm_lane``,
-       ``acm_crossbar``, four ``acm_bank`` (``u_bank0`` to ``u_bank3``, each
-       with its SRAM and read-modify-write unit)
+       ``acm_pass_sequencer`` with two ``acm_entry_step`` walkers,
+       ``acm_operand_tiles``, LANES × ``acm_lane``, ``acm_crossbar``, four
+       ``acm_bank`` (``u_bank0`` to ``u_bank3``, each with its SRAM and
+       read-modify-write unit)
      - ``core_clk``
    * - ``acm_calibrator``
-     - ``acm_solve`` with ``u_sums``, ``acm_correct``,
+     - ``acm_solve`` with ``u_sums``, ``acm_correct``, the shared
+       ``acm_entry_round`` and ``acm_gain_product``,
        ``acm_coefficient_store`` (``u_model``, ``u_gains`` and the window
-       port), ``acm_result_port``, arithmetic helpers
+       port), ``acm_result_port``
      - ``core_clk``
 
-SRAMs sit behind ``acm_sram_256x128`` and ``acm_sram_256x64``, clock gates
-behind ``acm_clock_gate``, synchronizers behind ``acm_sync`` and reset
+The arithmetic modules ``acm_multiplier``, ``acm_complex_multiplier`` and
+``acm_round`` serve the calibrator, and ``acm_group_pair`` decodes the cross
+entries inside a group for both the solve and the readout. SRAMs sit behind
+``acm_sram_256x128`` and ``acm_sram_256x64``, clock gates behind
+``acm_clock_gate``, synchronizers behind ``acm_sync`` and reset
 synchronizers behind ``acm_reset_sync``. An SRAM wrapper takes
 request, write, address and write data in cycle n and gives read data in cycle
 n+3, with a register on each macro input and output. Its read data holds
@@ -278,13 +283,20 @@ slots with no idle slot.
      - 1,648
      - 1,496
      - 1,376
+   * - Pass, hand-over to last bank write (cycles)
+     - 2,374
+     - 2,078
+     - 1,854
+     - 1,670
+     - 1,518
+     - 1,398
    * - Margin to a block period of 2,560 cycles
-     - 208
-     - 504
-     - 728
-     - 912
-     - 1,064
-     - 1,184
+     - 186
+     - 482
+     - 706
+     - 890
+     - 1,042
+     - 1,162
    * - Words split across two slots
      - 148
      - 0
@@ -300,8 +312,12 @@ slots with no idle slot.
      - 2
      - 2
 
-The issue span is what SPAN reports. Pipeline fill and drain add a few cycles
-to each pass and are not counted.
+The issue span is what SPAN reports. A pass with S issue slots takes
+8 × S + 22 cycles from the hand-over of its block to its last bank write. The
+walkers prepare the first issue slot in a slot of their own, the lanes finish
+in a tail slot after the last issue slot, and the last read-modify-write
+drains after that. SPAN counts none of this fill and drain, and a pass that
+is aborted reports no span.
 
 Operand supply
 ~~~~~~~~~~~~~~
@@ -359,31 +375,54 @@ lanes a slot dumps four consecutive words, one to each bank.
 An entry reaches at most 4,096 × 262,144 = 2^30 after 32,768 samples, which
 needs 32 bits signed, so the entries are exact over the longest integration.
 
-Each bank has a read-modify-write unit at its macro pins and a queue of two
-words for the lane counts that put two words into one bank in a slot. A word is
-always written whole, either from a read of it or from a complete set of its
-dumps. In the first block of an integration the dumps replace rather than add,
-and a word whose dumps are split across two slots is read and merged in both,
-so the half not yet dumped keeps whatever the read returned until the slot that
-dumps it. The read-modify-write issues its write at most four cycles after its
-read, so the second read of a split word, eight cycles after the first, sees
-the first write.
+Each bank has a read-modify-write unit at its macro pins and a queue that
+holds one word at seven or eight lanes and two words above eight lanes, where
+a slot can put two words into one bank. A word is always written whole, either
+from a read of it or from a complete set of its dumps. In the first block of an
+integration the dumps replace rather than add, and a word whose dumps are split
+across two slots is read and merged in both, so the half not yet dumped keeps
+whatever the read returned until the slot that dumps it. The
+read-modify-write issues its write three cycles after its read, so the second
+read of a split word, eight cycles after the first, sees the first write.
 
 Solve
 ~~~~~
 
-One pass reads each bank word with its sky model bytes and gains and adds each
-entry's contributions (Titawin-ACM ports and registers, section Solve). The
-solve walks the diagonal block of group a, strip a, the diagonal block of group
-b and strip b, so eight row accumulators and one column accumulator sit in
-registers. The sums memory ``u_sums`` sees one access per column and eight at
-the end of each strip, 264 in a pass. Group a's elements are touched only in
-strip a and its diagonal block, the columns of strip b are also columns of
-strip a, and group b's elements are columns of strip a. An access in strip a
-is therefore the first for its element and writes, and an access after strip a
-reads, adds and writes. Elements 0 to 8k − 1 are not accessed and are sent as
-zero. When the pass ends, the sums leave element by element through the result
-port.
+One pass reads each entry with its sky model bytes and the gains of its two
+elements and adds its contributions (Titawin-ACM ports and registers, section
+Solve). The solve walks the diagonal block of group a, strip a, the diagonal
+block of group b and strip b, and issues one entry every two cycles. A
+separate 16 × 8 complex multiplier forms X = R × conj(M). The 25 × 16 complex
+multiplier of ``acm_gain_product`` then forms X × g_q for element p, and one
+cycle later conj(X) × g_p for element q, which it obtains from the same
+product by exchanging the parts of g_p and of the result. An
+autocorrelation takes only the first product. \|M\|² × \|g\|² is formed in
+step on a separate multiplier. The entry select with its shift-round-saturate
+stage (``acm_entry_round``) and the gain multiplier are shared with the
+readout, which does not run at the same time as a solve.
+
+The gains of the eight row elements of a group, and their squares, are read
+into registers before the group's diagonal block. In a strip the gain of the
+column element is read once per column. Eight row accumulators and one column
+accumulator hold the running sums. The sums memory ``u_sums`` is accessed as
+follows:
+
+* In strip a, each column's sums are written once, after its eight entries.
+* After strip a, the eight row sums of group a are written.
+* Before group b, the sums of its eight elements, which are columns of strip
+  a, are read into the row accumulators.
+* In strip b, each column's sums are read, added to and written back, since
+  every column of strip b is also a column of strip a.
+* After strip b, the eight row sums of group b are written.
+
+The first access to an element in a solve is therefore a write, and each later
+access adds to sums of the same solve. Elements 0 to 8k − 1 are not accessed
+and are sent as zero. A pass makes 272 + 8k accesses to ``u_sums``, and a
+column's read and the previous column's write fall on different cycles. When
+the pass ends, the sums leave element by element through the result port, one
+element of three beats every three cycles while ``res_ready`` is high. A solve
+takes about 4,970 ``core_clk`` cycles without stalls, of which 4,112 issue the
+entries and 768 send the sums.
 
 .. list-table:: Solve widths
    :header-rows: 1
@@ -413,32 +452,42 @@ port.
 
 The sums are held in 40 bits, which leaves more than six bits of margin over
 the worst case, so the wrap that the 40-bit format allows does not occur.
-Multiplies wider than 8 × 8 are split into registered partial products, and
-each product gets a separate stage before its rounding. The row and column
-accumulators take a contribution in carry-save form and resolve it with one
-40-bit add, as the lanes do (the memo on cyclic segmented parallel prefix,
-section 7).
+Multiplies wider than 8 × 8 are split into registered 8 × 8 digit products,
+which the next stage sums as one carry-save tree with a single
+carry-propagate add (the memo on cyclic segmented parallel prefix, sections 2
+and 7). The gain product thus takes four stages: operands, digit products,
+sum, and the rounding of the 41-bit result to 27 bits. The row and column
+accumulators add each contribution with one 40-bit add.
 
 Correction and readout
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A readout walks the entries in issue order. The inverse gains of the eight row
-elements are held in registers, and the column element's gain is read once per
-column. R × h_p is at most 2^31 per part, so Y = rne(R × h_p, 14) needs 19 bits
-and is not saturated. Y × conj(h_q) is at most 2^32.5, and after rounding by 14
-bits it is saturated to 16-bit I and Q. Two corrected entries make one result
-beat.
+A readout walks the bank words in issue order and reads each word once per
+result beat, so a word of two cross entries is read once and a word of four
+autocorrelations twice. The entries of a beat are issued two cycles apart on
+the shared entry select and gain multiplier. Y = R × h_p is formed first, and
+Y × conj(h_q) five cycles later on the same multiplier, with the parts of Y
+exchanged. A beat therefore leaves at most every four cycles, and a readout
+takes about 4,140 ``core_clk`` cycles without stalls. The inverse gains of the
+16 elements of groups a and b are read into registers as the readout starts,
+and the column element's gain is read with the first word of each column.
+
+R × h_p is at most 2^31 per part, so Y = rne(R × h_p, 14) needs 19 bits and is
+not saturated. Y × conj(h_q) is at most 2^32.5, and after rounding by 14 bits
+it is saturated to 16-bit I and Q. Two corrected entries make one result beat.
 
 Result port
 ~~~~~~~~~~~
 
 A read that feeds the result port (banks, gains, sums) is issued only against
-a free place in the output buffer, which holds all reads in flight.
-A stall therefore stops the reads at their source, and no word waiting at a
-macro output is lost or read twice. The last two places of the buffer are
-flops at the north pins. ``res_ready`` only loads flop enables, and
-``res_valid`` comes from a flop ANDed with the synchronized core reset, whose
-fall follows ``core_rst_n`` without a clock edge.
+a free place in the output buffer, which has eight places and holds all reads
+in flight. A readout reserves one place as it reads the bank word of a beat,
+and the sums output reserves three places as it reads an element. A stall
+therefore stops the reads at their source, and no word waiting at a macro
+output is lost or read twice. The buffer is followed by a skid register and
+the output register, both at the north pins. ``res_ready`` only loads flop
+enables, and ``res_valid`` comes from a flop ANDed with the synchronized core
+reset, whose fall follows ``core_rst_n`` without a clock edge.
 
 Registers and core control
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -447,7 +496,10 @@ The register file, the cfg side of the command channel and the status and span
 receivers run on ``cfg_clk``. The core control decodes commands, holds the
 operation state and the status flags, starts and stops the integrator and the
 calibrator, and routes window requests to the coefficient store after checking
-the refusal rules.
+the refusal rules. Opcodes other than the four commands travel to the core like
+any command and are refused there. An abort that the core takes in the cycle
+in which the running operation ends does nothing, and only an abort of an
+integration sets the aborted flag.
 
 Memories
 --------
@@ -528,7 +580,10 @@ crossings, which run on ``cfg_clk``. All flops are clocked on the rising edge.
        configuration words and window fields sit in cfg registers that do not
        change while the request is up. The core takes a request only on a
        rising edge of the synchronized request, and its edge detector resets
-       to 1, so a request left high across a core reset is not taken.
+       to 1, so a request left high across a core reset is not taken. The
+       window word reaches the memories' input registers only while a window
+       operation is pending, because those registers also load on every pass
+       read and would otherwise sample a word of the other clock.
    * - Acknowledge, refused bit, window read data
      - core to cfg
      - The acknowledge through ``acm_sync``. The refused bit and the 128-bit
@@ -547,8 +602,8 @@ crossings, which run on ``cfg_clk``. All flops are clocked on the rising edge.
        request, so a transfer cut by a cfg reset is loaded again after it.
 
 Registers that carry data across a crossing have no reset, so a reset of
-either side cannot tear a word that the other side is sampling. Passes are at
-least 1,376 cycles apart, and a span transfer takes under 100 core cycles, so
+either side cannot tear a word that the other side is sampling. Passes end at
+least 1,398 cycles apart, and a span transfer takes under 100 core cycles, so
 no span is skipped. Crossing paths are bounded to one ``core_clk`` period
 rather than cut, so that held data settles before the synchronized request can
 sample it.
@@ -571,6 +626,11 @@ the request falls on the first edge and the acknowledge follows within about
 four ``cfg_clk`` cycles. What a reset of each domain alone does at the ports is
 specified in Titawin-ACM ports and registers, section Resets.
 
+The register port learns of the core's reset through a synchronizer, so it
+still sees the core in reset for up to three ``cfg_clk`` cycles after the core
+has left it. A COMMAND or WINDOW_CMD access in that time is refused, so the
+host reads STATUS until core_in_reset is 0 before its first such access.
+
 Clock gating
 ------------
 
@@ -579,23 +639,25 @@ gate per enable group, built on the kit's integrated clock gate with its test
 enable on ``scan_en``. A single control flop may use a plain enable instead.
 A gate is forced open while its domain's reset is asserted, so that a gated
 register still sees the edges that reset it. Registers without reset that must
-keep their values through a reset are the exception (the configuration and
-window registers and the holding registers of the crossings). Their gates stay
-shut and their enables are masked while the reset is asserted, because an open
-gate would load them with whatever their inputs carry, and a reset edge could
-change a word that the other side is sampling.
+keep their values through a reset are the exception. These are the
+configuration, window and request registers of the register port, its SPAN
+register, and the core's holding registers for the window read data and the
+span. Their gates are not forced open, and their enables fall with the reset,
+because an open gate would load BAND and the others from ``reg_wdata`` during
+a register port reset, or change a word that the other side may be sampling.
 
 Scan
 ----
 
-All flops except the reset synchronizers are scanned. The first synthesis is
-estimated at 8,100 flops, about 260 of them on ``cfg_clk``. Eight chains are
-stitched by location after the first global placement, seven on ``core_clk``
-of about 1,120 flops each and one on ``cfg_clk``, so no chain crosses domains.
-Chain c runs from ``scan_in[c]`` to ``scan_out[c]``, and each scan pin pair
-sits on the north edge above the strip of the block that its chain covers. In
-shift mode both clocks run at 100 MHz, and a full load takes about 1,120
-cycles, or 11.2 us. A short simulation shifts a pattern through each chain.
+All flops except the reset synchronizers are scanned. Synthesis gives 12,936
+registers, of which four are reset synchronizer stages and 242 run on
+``cfg_clk``. Eight chains are stitched by location after the first global
+placement, seven on ``core_clk`` of 1,813 or 1,814 flops each and one of 240
+flops on ``cfg_clk``, so no chain crosses domains. Chain c runs from
+``scan_in[c]`` to ``scan_out[c]``, and each scan pin pair sits on the north
+edge above the strip of the block that its chain covers. In shift mode both
+clocks run at 100 MHz, and a full load takes 1,814 cycles, or 18.1 us. A short
+simulation shifts a pattern through each chain.
 
 Timing
 ------
@@ -673,22 +735,23 @@ Floorplan
 
 The outline is a rectangle whose north-south edge is 1.4 times its east-west
 edge, sized for 52% utilization of cells and macros over the core. The
-floorplan script derives it from the synthesized area and holds no fixed size.
-The first estimate is 7,450 um² of cells (8,100 scan flops alone take
-2,950 um²) and 11,938 um² of macros (eight 16.72 × 84 um macros and one
-16.72 × 42 um macro). The core then needs 19,388 / 0.52 = 37,280 um², which at
-1.4 to 1 is about 164 um wide and 229 um tall. The die adds about 1 um on each
-side.
+floorplan script derives it from the synthesized cell area, counted after the
+scan swap, and holds no fixed size. The plan estimated 7,450 um² of cells. The
+built design has 8,460 um² of cells and 11,938 um² of macros (eight
+16.72 × 84 um macros and one 16.72 × 42 um macro), so the core needs
+20,398 / 0.52 = 39,230 um². That gives a core of 167.1 × 234.9 um and, with
+1.08 um on each side, a die of 169.3 × 237.1 um at a ratio of 1.400. After
+placement the utilization is 52.9%.
 
 Macros stand upright with their pins on one long side. They go in facing pairs
 around a 20 um channel that holds their pin registers and read-modify-write
 logic. The west macro of each pair is mirrored (MY) and the east one is placed
 as drawn (R0), so both pin edges face the channel. A pair is 2 × 16.72 + 20 =
-53.4 um wide, two pairs take 107 um of the 164 um width, and the middle 57 um
-holds the logic. The channel's 1,680 um² holds the pair's 532 pin flops
-(about 194 um²) and the adders with room to spare.
+53.4 um wide, two pairs take 106.9 um of the 167.1 um core width, and the
+middle 60.2 um holds the logic. The channel's 1,680 um² holds the pair's 532
+pin flops (about 194 um²) and the adders with room to spare.
 
-.. list-table:: Macro placement, first estimate
+.. list-table:: Macro placement, die coordinates
    :header-rows: 1
    :widths: 26 22 26 26
 
@@ -698,24 +761,24 @@ holds the logic. The channel's 1,680 um² holds the pair's 532 pin flops
      - y (um)
    * - ``u_store0``, ``u_store1``
      - south-west pair
-     - 0 to 53.4
-     - 0 to 84
+     - 1.1 to 54.5
+     - 1.1 to 85.1
    * - ``u_bank0``, ``u_bank1``
      - south-east pair
-     - 110.6 to 164
-     - 0 to 84
+     - 114.8 to 168.2
+     - 1.1 to 85.1
    * - ``u_model``, ``u_sums``
      - north-west pair
-     - 0 to 53.4
-     - 145 to 229
+     - 1.1 to 54.5
+     - about 152 to 236
    * - ``u_bank2``, ``u_bank3``
      - north-east pair
-     - 110.6 to 164
-     - 145 to 229
+     - 114.8 to 168.2
+     - about 152 to 236
    * - ``u_gains``
-     - middle, above the corridor, pins facing west
-     - 73.6 to 90.3
-     - about 129 to 171
+     - middle, pins facing west
+     - 76.3 to 93.0
+     - from 2 um above the corridor, 42 um tall
 
 The sample store pair sits under the west end of the corridor, beside the
 capture. The bank pairs sit at the east end, south and north of the corridor,
@@ -725,25 +788,29 @@ beside the solve. The lanes, tiles and crossbar fill the south middle, and the
 solve, correction, result port and registers fill the north middle.
 
 The stream corridor is a band of 24 um across the whole width, midway between
-the macro rows (about y = 102 to 126 um at the first estimate). It holds the
-three pass-through stages and the 69 stream pins of each edge on M6. Each
-``stream_out`` bit leaves on the same M6 track as its ``stream_in`` twin. At
-five M6 tracks (0.32 um) apart, the 69 pins span 21.8 um of the corridor.
+the macro rows (about y = 106.5 to 130.5 um). It holds the three pass-through
+stages and the 69 stream pins of each edge on M6. The capture and forward
+stages are fenced into regions 4.32 um wide at the west and east ends of the
+corridor. Each ``stream_out`` bit leaves on the same M6 track as its
+``stream_in`` twin. At five M6 tracks (0.32 um) apart, the 69 pins span
+21.8 um of the corridor.
 
 The north edge holds the other 163 pins on M5. The clock, reset, scan enable,
 register and result pins sit in a row around the middle, eight M5 tracks
-(0.384 um) apart, about 56 um in all, between the north macro pairs. Each scan pin
-pair sits above the chain that it serves. Signals use M1 to M7.
+(0.384 um) apart, about 56 um in all, between the north macro pairs. Each scan
+pin pair sits above the chain that it serves. A buffer is placed at every
+signal port before the clock tree is built. Signal routing uses M2 to M7, because the
+router starts at M2 and M1 carries the cells' pins and rails, and nothing is
+routed above M7.
 
 Rows narrower than 14 um beside a macro get no tap cells, so each gap between
 a macro and the core edge or another macro is either closed or at least 14 um
-wide. The pairs stand against the core edges, the channels are 20 um, and the gains
-macro leaves 20 um on each side to the north pairs. The macros have a
-2 um keep-out. Placement, pins and macros are set by Tcl that finds objects by
-query, and the positions above are revised from the first placement's
-congestion map and worst paths. The floorplan check in CI holds the placed
-design to the utilization, keep-outs, pin sides, macro orientation, chains and
-routing layers.
+wide. The pairs stand against the core edges, the channels are 20 um, and the
+gains macro leaves about 22 um on each side to the north pairs. The macros
+have a 2 um halo. Placement, pins and macros are set by Tcl that finds
+objects by query. The floorplan check in CI holds the placed design to the
+utilization, halos, pin sides, matched stream tracks, macro orientation,
+chains and routing layers.
 
 Power grid
 ----------
@@ -773,14 +840,26 @@ stated power alone.
 Clock tree
 ----------
 
-The ``core_clk`` pin is at the middle of the north edge. The tree is built
-with a trunk down the middle on M7, branches on M6 and a bound on skew.
-Insertion delay must stay within 350 ps and skew within 80 ps, counting the
-macros' clock pins. Insertion is estimated at 285 to 345 ps. The port
-registers sit within 50 ps of the mean arrival, and the SRAM clocks arrive 20
-to 40 ps before their pin flops' clock, both planned before the tree is built
-so that hold buffers at the macro pins stay few. ``cfg_clk`` drives a small
-tree of about 260 flops in the north middle.
+The ``core_clk`` pin is near the middle of the north edge. Insertion delay
+must stay within 350 ps and skew within 80 ps, counting the macros' clock
+pins, and the port registers must sit within 50 ps of their clock's mean
+arrival. The tree is built by the router's standard tree builder from
+BUFx16f and BUFx12f class buffers with a skew bound of 40 ps, and its trunk
+nets are routed on M5 to M7.
+
+The SRAM clock pins are taken off the clock net before the tree is built, since
+the builder would otherwise drive them from a separate tree well ahead of
+their pin registers. Each SRAM then hangs on a net of the ungated register
+tree through a short chain of buffers of its own. The net and the buffer size
+are chosen by measuring the arrivals, so that each SRAM clock leads its pin
+registers' clock by about 20 to 40 ps at SS, as planned in section Timing.
+The choice is made again after setup repair.
+
+A routed trial measured an insertion delay of 177 to 241 ps and a skew of
+64 ps at SS, the SRAM clock pins included, with every port register within
+8 ps of its clock's mean arrival. The SRAM leads and the skew figure rest on
+the typical-only SRAM views and are estimates. ``cfg_clk`` drives a small tree
+of 242 flops in the north middle.
 
 Threshold voltages
 ------------------
@@ -791,35 +870,31 @@ on paths that need it. The other thresholds are not restricted.
 Size
 ----
 
+The plan estimated about 50,700 cells. The built design at eight lanes has
+these measured figures:
+
 .. list-table::
    :header-rows: 1
    :widths: 70 30
 
-   * - Unit
-     - Estimated cells
-   * - Pass-through, capture, store control
-     - 1,500
-   * - Operand tiles and feeder
-     - 6,000
-   * - Lanes, 8 at about 800
-     - 6,400
-   * - Strip map and pass sequencer
-     - 1,500
-   * - Crossbar and four read-modify-write units
-     - 3,500
-   * - Solve
-     - 15,000
-   * - Correction and readout
-     - 5,000
-   * - Result port, registers, crossings
-     - 3,800
-   * - Clock tree, hold and repair buffers
-     - 8,000
-   * - Total
-     - about 50,700
+   * - Figure
+     - Measured
+   * - Synthesized cells
+     - 47,850
+   * - Registers
+     - 12,936
+   * - Placed cells, with buffers and taps
+     - 51,038
+   * - Cell area after the scan swap
+     - 8,460 um²
+   * - SLVT share at placement
+     - 6.3%
 
-Cells are counted at the first synthesis. ``LANES`` is then set within 7 to 12
-to come nearest 50,000 placed cells.
+The first synthesis gave 62,960 cells, mostly because the solve and the
+correction each held their own 25 × 16 complex multipliers, and seven lanes
+gave no fewer cells than eight. Sharing one multiplier between the solve and
+the correction brought the block to the figures above. Eight lanes give the
+placed cell count nearest the planned 50,000, so ``LANES`` stays at 8.
 
 Two-instance comparison
 -----------------------
@@ -882,9 +957,14 @@ read against the model. It has these runs:
      - SHIFT at 0 and 31, saturation of S and of the corrected entries,
        extreme gains and model values
 
+Sign-off's faults check applies four deliberate patches from ``tests/faults/``
+to a copy of the RTL, each of which removes the fix of one serious finding of
+Titawin-ACM design review, and the bench must fail with each of them.
+
 Beyond sign-off, the project's own scripts run the scan shift simulation, a
 short four-state simulation in which no control output is unknown after reset,
-the two-instance comparison, and the floorplan check.
+the two-instance comparison, the floorplan check, and the clock tree and SLVT
+figures that sign-off does not measure.
 
 Hand-off
 --------
@@ -892,7 +972,8 @@ Hand-off
 The Makefile builds the views that go to the chip's top level: the GDS, the
 LEF abstract, Liberty models at SS, TT and FF, the signed-off netlist, its
 SPEF and the SDC. The port arcs of the Liberty models do not pass through an
-SRAM, so they do not rest on the typical-only SRAM views.
+SRAM, so they do not rest on the typical-only SRAM views. The kit's SRAM
+macros have no drawn layout, so they are black boxes in the GDS.
 
 RTL freeze
 ----------
