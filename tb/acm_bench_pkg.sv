@@ -854,9 +854,17 @@ package acm_bench_pkg;
       pins.core_rst_n = 1'b1;
     endtask
 
-    task automatic assert_cfg_reset();
-      @(posedge pins.cfg_clk);
+    // with on_ack set, the reset meets reg_ack high while reg_req is still held
+    task automatic assert_cfg_reset(bit on_ack = 1'b0);
+      if (on_ack) begin
+        @(posedge pins.reg_ack);
+      end else begin
+        @(posedge pins.cfg_clk);
+      end
       #(cfg_period_ns() / 4.0);
+      if (on_ack && (pins.reg_ack !== 1'b1 || pins.reg_req !== 1'b1)) begin
+        fail("the cfg reset missed the acknowledge it was meant to cut");
+      end
       pins.cfg_rst_n = 1'b0;
       #(0.01);
       if (pins.reg_ack !== 1'b0) begin
@@ -1272,9 +1280,11 @@ package acm_bench_pkg;
       while (captured.size() < 12) begin
         @(negedge pins.cfg_clk);
       end
-      issue_command(OP_ABORT, 1'b0, "abort of integration", status);
-      wait_idle(2000, "aborted integration", status);
-      check_status(status, 32'hf7, 32'h80, "aborted integration");
+      // the next read starts at least three cfg_clk cycles after the acknowledge, so busy must read low
+      write_register(ADDR_COMMAND, OP_ABORT);
+      @(negedge pins.cfg_clk);
+      read_status(status);
+      check_status(status, 32'h3f7, 32'h80, "STATUS just after the abort of an integration");
       capture_armed = 1'b0;
       banks_known = 1'b0;
       ready_mode = 1;
@@ -1468,6 +1478,17 @@ package acm_bench_pkg;
       release_cfg_reset();
       expect_register(ADDR_BAND, 32'hffffffff, shadow[ADDR_BAND], "BAND after cfg reset");
       check_shadows("configuration after cfg reset");
+
+      // while reg_ack is high, with the integration running
+      fork
+        try_access(1'b0, ADDR_STATUS, 32'h0);
+        assert_cfg_reset(1'b1);
+      join
+      hold_reset(100.0);
+      release_cfg_reset();
+      read_status(status);
+      check_status(status, 32'h3ff, 32'h3, "integration running across cfg reset");
+      check_shadows("configuration after cfg reset during an acknowledge");
       end_integration(1'b0, 1'b0);
 
       // during a window write, with a readout running
