@@ -1,4 +1,4 @@
-include = "signoff/acm.limits.toml"
+include = ["signoff/acm.limits.toml", "signoff/acm.power.toml"]
 design = "design.json"
 
 [vars]
@@ -17,11 +17,14 @@ sdc = ["constraints/acm_func.sdc"]
 name = "shift"
 sdc = ["constraints/acm_shift.sdc"]
 
+# the specified macro power is added to these copies, which carry no power of their own
 [[macro]]
 name = "fakeram_256x128"
+lib = { slow = "build/acm/sram/fakeram_256x128.lib", typical = "build/acm/sram/fakeram_256x128.lib", fast = "build/acm/sram/fakeram_256x128.lib" }
 
 [[macro]]
 name = "fakeram_256x64"
+lib = { slow = "build/acm/sram/fakeram_256x64.lib", typical = "build/acm/sram/fakeram_256x64.lib", fast = "build/acm/sram/fakeram_256x64.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -63,3 +66,23 @@ reason = "held by the register port from before the command request rises until 
 scheme = "qualified"
 from = ["u_core_control.span_hold", "u_core_control.window_read_hold", "u_core_control.command_refused"]
 reason = "held by the core from before its request or acknowledge rises; the register port takes them on the synchronized level"
+
+[[fault]]
+patch = "tests/faults/span_to_readout.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/gate_shut_in_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/read_without_place.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/solve_adds_old_sums.patch"
+fails = "bench"
+
+[[mutants.keep]]
+module = "acm_reset_sync"
+reason = "its flops clear at once with the reset pin, which the bench checks at reg_ack and res_valid; the mutant model of the RTL clears them only at the next clock edge"
