@@ -125,6 +125,8 @@ set sram_lead_low 20.0
 set sram_lead_high 40.0
 set sram_reach 40.0
 set sram_step 35.0
+# sign-off allows 60 ps at a clock pin at the typical corner; routed wires add about 10 ps to the estimate
+set sram_slew_limit 45.0
 set sram_buffer_cells {}
 foreach flavor {SL L} {
   foreach size {2 3 4f 6f 8 12f} {
@@ -147,7 +149,7 @@ proc build_chain {sram net} {
   set source $net
   set chain {}
   for {set step 1} {$step <= $count} {incr step} {
-    set inst [odb::dbInst_create $block $master ${sram}_clock_$step]
+    set inst [odb::dbInst_create $block $master ${sram}_clock_buffer_$step]
     $inst setLocation [expr {round($x0 + ($x1 - $x0) * double($step) / $count)}] \
       [expr {round($y0 + ($y1 - $y0) * double($step) / $count)}]
     $inst setPlacementStatus PLACED
@@ -175,11 +177,23 @@ proc size_chain {chain cell} {
   }
 }
 
-# least time outside the window at any corner, then the leads nearest its middle
-proc chain_score {leads} {
-  global sram_lead_low sram_lead_high
+# slowest edge at the macro's clock pin at the typical corner, in ps
+proc sram_slew {sram} {
+  with_output_to_variable text { report_slews -corner typical -digits 2 [get_pins $sram/clk] }
+  set worst 0.0
+  foreach value [regexp -all -inline {[0-9.]+:([0-9.]+)} $text] {
+    if {[string is double $value] && $value > $worst} {
+      set worst $value
+    }
+  }
+  return $worst
+}
+
+# least time outside the window at any corner, slew over its bound counted alike, then the leads nearest its middle
+proc chain_score {sram leads} {
+  global sram_lead_low sram_lead_high sram_slew_limit
   set middle [expr {($sram_lead_low + $sram_lead_high) / 2.0}]
-  set outside 0.0
+  set outside [expr {max(0.0, [sram_slew $sram] - $sram_slew_limit)}]
   set spread 0.0
   foreach lead $leads {
     set outside [expr {$outside + max(0.0, $sram_lead_low - $lead) + max(0.0, $lead - $sram_lead_high)}]
@@ -205,7 +219,7 @@ proc hang_sram {sram} {
     set best ""
     foreach cell $sram_buffer_cells {
       size_chain $chain $cell
-      set score [chain_score [sram_leads $sram $means]]
+      set score [chain_score $sram [sram_leads $sram $means]]
       if {[better $score $best]} {
         set best [list {*}$score $cell]
       }
@@ -247,7 +261,7 @@ proc hang_sram {sram} {
     estimate_parasitics -placement
     foreach cell $sram_buffer_cells {
       size_chain $chain $cell
-      set score [chain_score [sram_leads $sram $means]]
+      set score [chain_score $sram [sram_leads $sram $means]]
       if {[better $score $best]} {
         set best [list {*}$score $net $cell]
       }

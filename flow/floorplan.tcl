@@ -91,6 +91,7 @@ proc macro_size {inst} {
   list [microns [$master getWidth]] [microns [$master getHeight]]
 }
 
+set pair_macros {}
 foreach {role patterns half side} $macro_pairs {
   set west [find_macro [lindex $patterns 0]]
   set east [find_macro [lindex $patterns 1]]
@@ -109,18 +110,19 @@ foreach {role patterns half side} $macro_pairs {
   }
   place_macro -macro_name [$west getName] -location [list $x $y] -orientation MY
   place_macro -macro_name [$east getName] -location [list [expr {$x + $width + $macro_channel}] $y] -orientation R0
+  lappend pair_macros $west $east
 }
 
 # stream corridor midway between the south and north macro rows
-set south_top 0.0
+set south_top $core_bottom
 set north_bottom $core_top
-foreach inst $macros {
+set core_middle [expr {($core_bottom + $core_top) / 2.0}]
+foreach inst $pair_macros {
   set y0 [microns [[$inst getBBox] yMin]]
   set y1 [microns [[$inst getBBox] yMax]]
-  if {$y0 <= $core_bottom + 1e-6} {
+  if {($y0 + $y1) / 2.0 < $core_middle} {
     set south_top [expr {max($south_top, $y1)}]
-  }
-  if {$y1 >= $core_top - 1e-6} {
+  } else {
     set north_bottom [expr {min($north_bottom, $y0)}]
   }
 }
