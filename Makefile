@@ -157,7 +157,9 @@ vt-check: $(VIEWS)/acm.v
 	tclsh scripts/vt_mix.tcl $<
 
 final-floorplan: $(RESULTS)/final.def
-	CHECK_DEF=$< $(call layout,final_floorplan,flow/check_floorplan.tcl)
+	CHECK_DEF=$(abspath $<) openroad -no_init -no_splash -exit flow/check_floorplan.tcl > $(RESULTS)/final_floorplan.log 2>&1 \
+	    || (cat $(RESULTS)/final_floorplan.log; exit 1)
+	grep -E ' (pass|FAIL) |floorplan check' $(RESULTS)/final_floorplan.log
 
 $(RESULTS)/scan_chains.txt: $(RESULTS)/place.odb ;
 
@@ -185,7 +187,7 @@ check-cases: $(VIEWS)/acm.v $(VIEWS)/acm_ss.lib $(VIEWS)/acm_ss.spef $(RESULTS)/
 	$(call fails_on,tclsh tests/cases/unknown_res_last.tcl rtl $(CASES)/rtl && $(call unknown_simulation,$(CASES)/rtl/*.sv $(filter-out rtl/%,$(UNKNOWN_SOURCES))),unknown_outputs,unknown outputs)
 	$(call fails_on,CHECK_CASE=tests/cases/sram_leakage_left.tcl tclsh scripts/sram_power_views.tcl $(CASES)/sram $(addprefix $(PLATFORM_DIR)/lib/NLDM/,$(notdir $(SRAM_POWER_VIEWS))),sram_power_views,sram power views)
 	$(call fails_on,tclsh tests/cases/pair_shifted_arc.tcl $(VIEWS)/acm_ss.lib $(CASES)/acm_ss.lib && PAIR_CORNER=ss PAIR_MODEL=$(CASES)/acm_ss.lib $(call layout,pair_ss_case,flow/pair.tcl),pair_ss,pair ss)
-	$(call fails_on,CHECK_DEF=$(RESULTS)/final.def CHECK_CASE=tests/cases/floorplan_tracks.tcl $(call layout,final_floorplan_case,flow/check_floorplan.tcl),final_floorplan,floorplan check)
+	$(call fails_on,CHECK_DEF=$(abspath $(RESULTS)/final.def) CHECK_CASE=tests/cases/floorplan_tracks.tcl openroad -no_init -no_splash -exit flow/check_floorplan.tcl,final_floorplan,floorplan check)
 
 # the placed design against the floorplan and scan targets, and each broken case failing its own item
 FLOORPLAN_CASES = $(sort $(wildcard tests/cases/floorplan_*.tcl))

@@ -42,7 +42,7 @@ set cells {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     lappend macros $inst
-  } elseif {![string match FILLER* [[$inst getMaster] getName]]} {
+  } elseif {[[$inst getMaster] getType] ne "CORE_SPACER"} {
     lappend cells $inst
   }
 }
@@ -294,16 +294,16 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
+set path_codes [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]
 foreach net [$block getNets] {
   set wire [$net getWire]
   if {$wire eq "NULL"} {
     continue
   }
-  foreach shape [$wire getShapes] {
-    if {[$shape isVia]} {
-      continue
-    }
-    if {[[$shape getTechLayer] getRoutingLevel] > $top_level} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode in $path_codes && [[$decoder getLayer] getRoutingLevel] > $top_level} {
       lappend above [$net getName]
       break
     }
