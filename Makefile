@@ -40,7 +40,7 @@ export FLOW_HOME
 
 .PHONY: all synth floorplan place cts route finish gds equivalence bench check clean views pair own-checks check-cases
 .PHONY: clock-check vt-check final-floorplan scan-check unknown-check
-.PHONY: ci check-floorplan check-floorplan-cases picture
+.PHONY: ci check-floorplan check-floorplan-cases picture signoff power-sources
 .DELETE_ON_ERROR:
 
 all: place
@@ -211,6 +211,16 @@ check-floorplan-cases: $(RESULTS)/place.def
 # the layout picture for the README
 picture: $(RESULTS)/place.def
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl > $(RESULTS)/picture.log 2>&1 || (tail -20 $(RESULTS)/picture.log; exit 1)
+
+# the IR feed points committed in signoff/acm.power.toml must match the final layout
+power-sources: $(RESULTS)/final.def scripts/power_sources.py
+	python3 scripts/power_sources.py $(RESULTS)/final.def $(RESULTS)/acm.power.toml
+	diff -I '^#' signoff/acm.power.toml $(RESULTS)/acm.power.toml || \
+	    (echo "signoff/acm.power.toml is stale: copy $(RESULTS)/acm.power.toml over it"; exit 1)
+
+# everything from a clean checkout to GDS, the hand-off views, the project's own checks and the sign-off run
+signoff: $(RESULTS)/final.gds $(SRAM_POWER_VIEWS) power-sources views pair own-checks check-cases
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/acm
 
 # continuous integration, the test command of the README
 ci:
