@@ -978,5 +978,12 @@ macros have no drawn layout, so they are black boxes in the GDS.
 RTL freeze
 ----------
 
-The RTL is not frozen yet. At freeze the outline joins the sign-off limits and
-coverage joins CI, and later changes go through an ECO.
+The RTL is frozen at commit 0f7f654, the last change to rtl/. At that commit
+the twelve testbench runs pass, sign-off's coverage check reads 99.4% of lines
+and 99.0% of branches, and the placed and routed netlists are proved equal to
+the RTL. Coverage runs in CI from the freeze on. A later change to rtl/ needs a
+reason from a sign-off report, a review finding or a failing test, and is
+recorded in runs/ with that reason.
+
+The outline that is to join the locked limits at freeze is the measured one: a die
+of 169.3 x 237.1 um with the core 1.08 um inside each edge.

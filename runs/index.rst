@@ -42,3 +42,25 @@ this table.
      - not run
      - 20,778
      - place-02.rst
+   * - route-01
+     - 03113bc
+     - GDS
+     - 54,933
+     - +34.1
+     - 0
+     - +2.1 (FF)
+     - 2
+     - 0 router, sign-off drc pass
+     - 21,195
+     - route-01.rst
+   * - signoff-01
+     - 03113bc
+     - sign-off of route-01
+     - 54,933
+     - see record
+     - 0
+     - see record
+     - 2
+     - sign-off drc pass
+     - 21,195
+     - signoff-01.rst
