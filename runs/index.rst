@@ -57,9 +57,9 @@ this table.
      - 03113bc
      - sign-off of route-01
      - 54,933
-     - see record
+     - +42.7
      - 0
-     - see record
+     - +0.5 (FF)
      - 2
      - sign-off drc pass
      - 21,195
