@@ -171,6 +171,9 @@ unknown-check: $(UNKNOWN_SOURCES) tools/tools.mk
 	$(call unknown_simulation,$(UNKNOWN_SOURCES)) > $(RESULTS)/unknown_outputs.log 2>&1 || (tail -20 $(RESULTS)/unknown_outputs.log; exit 1)
 	tail -n 1 $(RESULTS)/unknown_outputs.log | grep -x 'unknown outputs: PASS'
 
+# every sign-off run, the early one too, reads the SRAM views below
+check: $(SRAM_POWER_VIEWS)
+
 # the specified macro power is added by sign-off, so its SRAM views carry none of their own
 $(SRAM_POWER_VIEWS) &: scripts/sram_power_views.tcl
 	tclsh scripts/sram_power_views.tcl $(RESULTS)/sram $(addprefix $(PLATFORM_DIR)/lib/NLDM/,$(notdir $(SRAM_POWER_VIEWS)))
