@@ -64,3 +64,14 @@ this table.
      - sign-off drc pass
      - 21,195
      - signoff-01.rst
+   * - signoff-02
+     - 03113bc
+     - gate-level simulation, power and IR of route-01
+     - 54,933
+     - not rerun
+     - not rerun
+     - not rerun
+     - 2
+     - not rerun
+     - 21,195
+     - signoff-02.rst
