@@ -1,6 +1,7 @@
 BUILD ?= build
 LANES ?= 8
 THREADS ?= 8
+SIGNOFF_JOBS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(realpath $(FLOW_HOME)/platforms/asap7)
 
@@ -223,7 +224,7 @@ power-sources: $(RESULTS)/final.def scripts/power_sources.py
 
 # everything from a clean checkout to GDS, the hand-off views, the project's own checks and the sign-off run
 signoff: $(RESULTS)/final.gds $(SRAM_POWER_VIEWS) power-sources views pair own-checks check-cases
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/acm
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/acm
 
 # continuous integration, the test command of the README
 ci:
