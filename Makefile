@@ -18,8 +18,8 @@ FINISH_SCRIPT = flow/finish.tcl
 GDS_SCRIPT = flow/gds.py
 # each stage depends on the scripts it sources, so that editing a later stage keeps the earlier databases
 FLOORPLAN_DEPS = flow/settings.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl
-PLACE_DEPS = flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl
-CTS_DEPS = flow/settings.tcl flow/corners.tcl flow/cts.tcl $(wildcard tools/hooks/cts.tcl)
+PLACE_DEPS = flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl flow/scan_procs.tcl
+CTS_DEPS = flow/settings.tcl flow/corners.tcl flow/cts.tcl flow/scan_reorder.tcl flow/scan_procs.tcl $(wildcard tools/hooks/cts.tcl)
 ROUTE_DEPS = flow/settings.tcl flow/corners.tcl flow/route.tcl $(wildcard tools/hooks/route.tcl)
 FINISH_DEPS = flow/settings.tcl flow/corners.tcl flow/finish.tcl
 EQUIV_NETLIST = $(RESULTS)/place.v
@@ -164,7 +164,10 @@ final-floorplan: $(RESULTS)/final.def
 
 $(RESULTS)/scan_chains.txt: $(RESULTS)/place.odb ;
 
-scan-check: $(VIEWS)/acm.v $(RESULTS)/scan_chains.txt
+# the chains as the tree stage stitched them again, in leaf order
+$(RESULTS)/scan_order.txt: $(RESULTS)/cts.odb ;
+
+scan-check: $(VIEWS)/acm.v $(RESULTS)/scan_order.txt
 	tclsh scripts/scan_shift.tcl $^ $(RESULTS)/scan_shift
 
 unknown-check: $(UNKNOWN_SOURCES) tools/tools.mk
@@ -187,7 +190,7 @@ check-cases: $(VIEWS)/acm.v $(VIEWS)/acm_ss.lib $(VIEWS)/acm_ss.spef $(RESULTS)/
 	mkdir -p $(CASES)
 	$(call fails_on,CHECK_CASE=tests/cases/clock_late_bank.tcl $(call layout,clock_tree_case,scripts/clock_tree.tcl),clock_tree,clock tree)
 	$(call fails_on,CHECK_CASE=tests/cases/vt_mix_fast_adders.tcl tclsh scripts/vt_mix.tcl $(VIEWS)/acm.v,vt_mix,vt mix)
-	$(call fails_on,CHECK_CASE=tests/cases/scan_cut_chain.tcl tclsh scripts/scan_shift.tcl $(VIEWS)/acm.v $(RESULTS)/scan_chains.txt $(CASES)/scan_shift,scan_shift,scan shift)
+	$(call fails_on,CHECK_CASE=tests/cases/scan_cut_chain.tcl tclsh scripts/scan_shift.tcl $(VIEWS)/acm.v $(RESULTS)/scan_order.txt $(CASES)/scan_shift,scan_shift,scan shift)
 	$(call fails_on,tclsh tests/cases/unknown_res_last.tcl rtl $(CASES)/rtl && $(call unknown_simulation,$(CASES)/rtl/*.sv $(filter-out rtl/%,$(UNKNOWN_SOURCES))),unknown_outputs,unknown outputs)
 	$(call fails_on,CHECK_CASE=tests/cases/sram_leakage_left.tcl tclsh scripts/sram_power_views.tcl $(CASES)/sram $(addprefix $(PLATFORM_DIR)/lib/NLDM/,$(notdir $(SRAM_POWER_VIEWS))),sram_power_views,sram power views)
 	$(call fails_on,tclsh tests/cases/pair_shifted_arc.tcl $(VIEWS)/acm_ss.lib $(CASES)/acm_ss.lib && PAIR_CORNER=ss PAIR_MODEL=$(CASES)/acm_ss.lib $(call layout,pair_ss_case,flow/pair.tcl),pair_ss,pair ss)

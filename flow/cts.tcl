@@ -295,6 +295,9 @@ foreach sram $srams {
   hang_sram $sram
 }
 
+# chains in leaf order, now that the leaves are known
+source [file join $flow_dir scan_reorder.tcl]
+
 # port budgets now count from the mean arrival of the built tree
 set ::clock_tree_built 1
 read_sdc $sdc_file
@@ -313,7 +316,8 @@ foreach sram $srams {
 }
 detailed_placement
 estimate_parasitics -placement
-set hold_margin 2
+# the block keeps some hold slack for the top, whose flat timing reads hold inside it a few ps worse
+set hold_margin 6
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 detailed_placement
 global_connect

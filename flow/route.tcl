@@ -65,7 +65,8 @@ unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $slew_margin
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup
-set hold_margin 2
+# the block keeps some hold slack for the top, whose flat timing reads hold inside it a few ps worse
+set hold_margin 6
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 detailed_placement
 global_route -end_incremental
