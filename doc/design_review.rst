@@ -5,7 +5,8 @@ Titawin-ACM design review
 Before design work the plan was given, with the requirements alone, to
 reviewers who had no part in it. They worked concrete cases through it and
 reported only faults that they could show. The first nine rows below are their
-findings, and the plan was fixed as each row states. The last three rows are
+findings, and the plan was fixed as each row states. A second review of the plan
+against the requirements gave the three rows after them. The last three rows are
 faults in the specified behaviour that came to light while the specification
 and the RTL were written, and that a host or a bench must still allow for. A
 run named in the last column is a testbench run (``+test=NAME``). A fault
@@ -120,6 +121,49 @@ fix of its row, and must make the named run fail.
        instances. All port registers must sit within 50 ps of their clock's
        mean arrival, and a routed trial put them within 8 ps.
      - Sign-off's port skew figure and the two-instance comparison
+   * - Block dropped at seven lanes
+     - serious
+     - At seven lanes the lanes hold a block for up to 2,384 cycles from its
+       hand-over. A band's 64 beats may sit anywhere in each 320-cycle period,
+       so block 0 can end at cycle 2,559 and block 1 at 4,863, while the lanes
+       hold block 0 until about 4,940. The plan dropped block 1 as an overrun,
+       though block 2 cannot start before 5,120.
+     - A full buffer waits for the lanes. A waiting block is dropped only when
+       the next block has a word to write before the lanes are free, and the
+       capture stops once the last block is complete. The specified stream
+       then never overruns at any lane count.
+     - bench run overrun, at seven lanes in CI; fault patch
+       ``tests/faults/block_dropped_while_lanes_busy.patch``
+   * - Command repeated after a core reset
+     - moderate
+     - The core takes an integrate command and raises its acknowledge.
+       ``core_rst_n`` pulses before ``cfg_clk`` has seen the acknowledge, with
+       ``reg_req`` still high. With only the request and acknowledge flops
+       reset, the core takes the same request again after the release.
+     - The core takes a request only on a rising edge of its synchronized
+       request, and the edge detector resets to 1. The register port gives up
+       a waiting access as refused once it sees the core in reset, and a reset
+       lasts at least eight ``cfg_clk`` cycles, so the request has fallen
+       before the release.
+     - core_reset, with the core reset at offsets across the answer to an
+       integrate command. Each of the two measures alone prevents the repeat
+       at legal reset lengths, so the run cannot show the loss of one: with
+       the detector reset to 0 it still passes, and that mutant is listed in
+       signoff/pending.
+   * - Holding registers loaded in reset
+     - moderate
+     - The core's span holding register is full and the register port is
+       about to sample it when ``core_rst_n`` falls. A gate forced open in
+       reset loads the register every cycle. A register port reset likewise
+       loads BAND, STRIP, LENGTH and SHIFT from ``reg_wdata``.
+     - Already in the fix of the row on gated flops: the gates of registers
+       without reset that must keep their values are not forced open, and
+       their enables fall with the reset. Every pass has the same span, so a
+       reloaded span register cannot be seen at the ports, and the window read
+       holding register is tested in its place.
+     - cfg_reset, with ``reg_addr`` and ``reg_wdata`` changing during the
+       reset; core_reset, with the core reset at offsets across a window
+       read; fault patch ``tests/faults/config_gates_open_in_reset.patch``
    * - Accesses around a core reset
      - moderate
      - ``core_rst_n`` rises and the host writes an integrate command in the

@@ -473,9 +473,9 @@ takes each sample of that band. Samples t = 0 to 7 in capture order form a
 block. Each complete block is integrated into the 2,056 entries of strip k,
 where the first block of an integration replaces the entries and later blocks
 add to them. After LENGTH+1 blocks have been integrated, busy falls and
-integration_complete rises. Capture stops when the last block is handed to
-the lanes, and beats of the band after that are ignored, including any beat
-past the 64th of the last sample (section Framing errors).
+integration_complete rises. Capture stops when the last block is complete,
+and beats of the band after that are ignored, including any beat past the
+64th of the last sample (section Framing errors).
 
 A block is complete when its sample 7 has received 64 beats, or, if sample 7 is
 short, when the next sample of the band begins.
@@ -690,7 +690,8 @@ no idle slot. SPAN is eight times that number.
      - 1,376
 
 A pass is shorter than the 2,560 cycles in which a subband delivers a
-block at one sample per 320 cycles, so the specified stream does not overrun.
+block at one sample per 320 cycles, so the specified stream does not overrun
+(section Overrun).
 The sustained workload reports the slot count SPAN / 8 as ``sample_cycles``
 and INFO[7:0] as ``lanes``, and the slot count must not exceed
 ceil(2,056 / LANES).
@@ -708,9 +709,9 @@ integration is not stopped and no block is dropped for a framing error.
 framing_error marks the integration as bad.
 
 The capture checks each sample it takes until the sample ends, except the
-last sample of the integration. The last block is handed to the lanes as soon
-as its sample 7 has 64 beats, and the capture stops there, so beats past the
-64th of that sample are ignored and do not set framing_error. A short sample 7
+last sample of the integration. The last block is complete as soon as its
+sample 7 has 64 beats, and the capture stops there, so beats past the 64th of
+that sample are ignored and do not set framing_error. A short sample 7
 completes its block only when the next sample of the band begins, so the
 stream must go on until then, also after the last block.
 
@@ -719,16 +720,33 @@ Overrun
 
 The capture fills one sample store buffer while the lanes read the other. A
 block that completes while the lanes are idle is handed to them at once. A
-block that completes while the lanes are still busy with the other buffer is
-dropped. It is not integrated and does not count toward LENGTH, overrun sets,
-and the capture fills the same buffer again with the next block.
+block that completes while the lanes are still busy waits in its buffer and is
+handed to them as soon as they are free. The next block is written to the
+other buffer, once the lanes have released it.
+
+A waiting block is dropped when the next block has a word to write before the
+lanes are free, that is, when beat 1 of the next block's sample 0 is at
+``stream_in`` while the block still waits. A next block that completes without
+writing a word (eight samples of one beat each) drops it too. The dropped block
+is not integrated and does not count toward LENGTH, overrun sets, and the next
+block is written into the same buffer.
 
 The lanes hold a buffer from the hand-over until its pass has ended and its
-last bank write has landed. Counted from the cycle in which the last beat of
-the handed block (or the beat that ends a short sample 7) is at
-``stream_in``, they are busy for at least SPAN and at most SPAN + 32 cycles. A
-block that completes inside that margin may be integrated or dropped. Overrun
-needs a stream faster than specified.
+last bank write has landed. A block's hand-over is the cycle in which its last
+beat (or the beat that ends a short sample 7) is at ``stream_in`` if the lanes
+are free then, and otherwise the cycle in which they become free. Counted from
+the hand-over, the lanes are busy for at least SPAN and at most SPAN + 32
+cycles. A waiting block whose next block's first word arrives inside that
+margin may be integrated or dropped.
+
+The specified stream never overruns, however its subbands interleave. Each
+sample of the band lies within its own period of 320 cycles, so a block ends
+before the period of the next block's sample 0 begins. If the previous block
+was handed over by the end of its own last period, its pass ends at most
+SPAN + 32 cycles later, which is less than 2,560 at every lane count. The
+lanes are then free before the end of the current block's last period, so the
+current block too is handed over by then, before the next block's first
+word.
 
 Requests that meet
 ------------------
@@ -772,8 +790,10 @@ Requests that meet
    * - Sample of the selected band starting while an integrate command is
        taken
      - The order is free (section Integrate).
-   * - Block completing as the lanes become free
-     - The order is free within SPAN to SPAN + 32 cycles (section Overrun).
+   * - First word of the next block while a block waits, as the lanes
+       become free
+     - The order is free within SPAN to SPAN + 32 cycles of the previous
+       hand-over (section Overrun).
    * - The core's answer to a COMMAND or WINDOW_CMD access and a core reset
      - The order is free. The access completes as answered or as refused
        (section Core reset).

@@ -241,7 +241,13 @@ Sample store
 Two 256x128 buffers alternate. A word holds elements 8g to 8g+7 at time t,
 element 8g+n in bits 16n+15 to 16n with I in the low byte, so one buffer holds
 one block of eight samples. The capture fills one buffer while the lanes read
-the other, and a full buffer is handed to the lanes when they are idle.
+the other. A full buffer is handed to the lanes when they are idle, and
+otherwise waits for them. A waiting block is dropped as an overrun only when the
+next block has a word to write before the lanes are free. Because each sample
+of the band lies within its own 320-cycle period, the next block's first word
+comes after the end of the waiting block's last period, and a pass with its
+fill and drain (the table below) ends before that at every lane count. The
+specified stream therefore never overruns, however the subbands interleave.
 
 Pass schedule
 ~~~~~~~~~~~~~
@@ -655,7 +661,10 @@ registers, of which four are reset synchronizer stages and 242 run on
 placement, seven on ``core_clk`` of 1,813 or 1,814 flops each and one of 240
 flops on ``cfg_clk``, so no chain crosses domains. Chain c runs from
 ``scan_in[c]`` to ``scan_out[c]``, and each scan pin pair sits on the north
-edge above the strip of the block that its chain covers. In shift mode both
+edge above the strip of the block that its chain covers. Once the clock tree
+is built, each chain is stitched again with the flops of one leaf net in a row,
+keeping its ends, so that few shift paths cross from one leaf to another and
+need hold buffers. In shift mode both
 clocks run at 100 MHz, and a full load takes 1,814 cycles, or 18.1 us. A short
 simulation shifts a pattern through each chain.
 
@@ -957,8 +966,8 @@ read against the model. It has these runs:
      - SHIFT at 0 and 31, saturation of S and of the corrected entries,
        extreme gains and model values
 
-Sign-off's faults check applies four deliberate patches from ``tests/faults/``
-to a copy of the RTL, each of which removes the fix of one serious finding of
+Sign-off's faults check applies six deliberate patches from ``tests/faults/``
+to a copy of the RTL, each of which removes the fix of one finding of
 Titawin-ACM design review, and the bench must fail with each of them.
 
 Beyond sign-off, the project's own scripts run the scan shift simulation, a
@@ -983,7 +992,9 @@ the twelve testbench runs pass, sign-off's coverage check reads 99.4% of lines
 and 99.0% of branches, and the placed and routed netlists are proved equal to
 the RTL. Coverage runs in CI from the freeze on. A later change to rtl/ needs a
 reason from a sign-off report, a review finding or a failing test, and is
-recorded in runs/ with that reason.
+recorded in runs/ with that reason. One such change has been made: the capture
+waits for the lanes instead of dropping a block (runs/rtl-01.rst, for the review
+finding "Block dropped at seven lanes").
 
 The outline that is to join the locked limits at freeze is the measured one: a die
 of 169.3 x 237.1 um with the core 1.08 um inside each edge.

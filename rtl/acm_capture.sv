@@ -29,6 +29,7 @@ module acm_capture (
   logic        fill_select;
   logic [11:0] blocks_handed;
   logic        long_reported;
+  logic        waiting;
 
   // beat classification
   logic take;
@@ -37,7 +38,12 @@ module acm_capture (
   logic extra;
   logic short_end;
   logic block_complete;
+  logic write_word;
+  logic lanes_taken;
   logic handover;
+  logic hand_waiting;
+  logic drop;
+  logic write_select;
   logic last_block;
 
   assign take = capturing & ~abort & beat_valid & (beat_band == band);
@@ -46,7 +52,13 @@ module acm_capture (
   assign extra = take & ~beat_sos & in_sample & beat_count[6];
   assign short_end = starts & in_sample & ~beat_count[6];
   assign block_complete = (sample_index == 3'd7) & ((continues & (beat_count == 7'd63)) | short_end);
-  assign handover = block_complete & ~lanes_busy;
+  assign write_word = continues & beat_count[0];
+
+  // a full buffer waits for the lanes, and is dropped only when the next block has a word for it
+  assign lanes_taken = lanes_busy | block_ready;
+  assign hand_waiting = waiting & ~abort & ~lanes_taken;
+  assign handover = (block_complete & ~lanes_taken) | hand_waiting;
+  assign drop = waiting & lanes_taken & (write_word | block_complete);
   assign last_block = (blocks_handed == length_minus_one);
 
   // even beats wait for their odd partner
@@ -65,8 +77,10 @@ module acm_capture (
     hold <= beat_data;
   end
 
-  assign write_request[0] = continues & beat_count[0] & ~fill_select;
-  assign write_request[1] = continues & beat_count[0] & fill_select;
+  // a word arriving as the waiting buffer is handed over goes to the buffer that the lanes have just freed
+  assign write_select = fill_select ^ hand_waiting;
+  assign write_request[0] = write_word & ~write_select;
+  assign write_request[1] = write_word & write_select;
   assign write_address = {sample_index, beat_count[5:1]};
   assign write_data = {beat_data, hold};
 
@@ -116,6 +130,7 @@ module acm_capture (
       in_sample <= 1'b0;
       fill_select <= 1'b0;
       long_reported <= 1'b0;
+      waiting <= 1'b0;
       block_ready <= 1'b0;
       block_first <= 1'b0;
       block_last <= 1'b0;
@@ -128,14 +143,16 @@ module acm_capture (
       block_last <= last_block;
       block_buffer <= fill_select;
       framing_error <= short_end | (extra & ~long_reported);
-      overrun <= block_complete & lanes_busy;
+      overrun <= drop;
 
       if (integrate_start) begin
         capturing <= 1'b1;
         in_sample <= 1'b0;
+        waiting <= 1'b0;
       end else if (abort) begin
         capturing <= 1'b0;
         in_sample <= 1'b0;
+        waiting <= 1'b0;
       end else begin
         if (starts) begin
           in_sample <= 1'b1;
@@ -148,10 +165,17 @@ module acm_capture (
         // a dropped block is refilled in the same buffer
         if (handover) begin
           fill_select <= ~fill_select;
-          if (last_block) begin
-            capturing <= 1'b0;
-            in_sample <= 1'b0;
-          end
+          waiting <= 1'b0;
+        end else if (block_complete) begin
+          waiting <= 1'b1;
+        end else if (drop) begin
+          waiting <= 1'b0;
+        end
+
+        // the last block stops the capture once it is complete, even while it waits
+        if (block_complete && last_block) begin
+          capturing <= 1'b0;
+          in_sample <= 1'b0;
         end
       end
     end

@@ -4,7 +4,7 @@ Runs
 Each row is one run of the flow from a clean build folder. WNS and TNS are setup at the SS corner in the func mode,
 with 5% derates and 30 ps of uncertainty. Before the clock tree, clocks are ideal and hold is not judged. Overflow is
 the global route's count of gcell edges short of tracks. A record of each run that decided something sits beside
-this table.
+this table. A change to rtl/ after the RTL freeze has a record of its own: rtl-01.rst.
 
 .. list-table::
    :header-rows: 1

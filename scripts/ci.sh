@@ -30,7 +30,7 @@ step signoff-sources signoff run signoff/acm.toml --only lock,design,bench,cover
 
 # sign-off does not override parameters, so the other lane counts run here
 step bench-lanes-7 scripts/run_bench.sh --lanes 7 --build "$build/bench7" \
-  +test=workload "+test=strips +seed=3" +test=framing
+  +test=workload "+test=strips +seed=3" +test=framing +test=overrun
 step bench-lanes-12 scripts/run_bench.sh --lanes 12 --build "$build/bench12" \
   +test=workload "+test=strips +seed=2" +test=overrun
 

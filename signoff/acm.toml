@@ -83,6 +83,14 @@ fails = "bench"
 patch = "tests/faults/solve_adds_old_sums.patch"
 fails = "bench"
 
+[[fault]]
+patch = "tests/faults/block_dropped_while_lanes_busy.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/config_gates_open_in_reset.patch"
+fails = "bench"
+
 [[mutants.keep]]
 module = "acm_reset_sync"
 reason = "its flops clear at once with the reset pin, which the bench checks at reg_ack and res_valid; the mutant model of the RTL clears them only at the next clock edge"

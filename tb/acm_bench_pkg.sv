@@ -6,6 +6,9 @@ package acm_bench_pkg;
   timeprecision 1ps;
 
   localparam int BANDS = 5;
+  localparam int SAMPLE_PERIOD = 320;
+  localparam int RESET_CYCLES = 8;
+  localparam int SPAN_MARGIN = 32;
   localparam int ABORT_BEATS = 32;
 
   localparam bit [7:0] ADDR_INFO = 8'h00;
@@ -125,11 +128,9 @@ package acm_bench_pkg;
     int fixed_from [BLOCK_SAMPLES];
     sample_t fixed_table [BLOCK_SAMPLES];
 
-    bit pace_blocks = 1'b0;
+    bit drops_planned = 1'b0;
     int block_plan [$];
-    longint last_handed_end = 0;
     longint last_block_end = 0;
-    int handed_gap = 0;
 
     logic [68:0] stream_history [3];
     int history_count = 0;
@@ -171,14 +172,8 @@ package acm_bench_pkg;
       end
       index = captured.size();
       block = index / BLOCK_SAMPLES;
-      if (!pace_blocks) begin
-        return index % BLOCK_SAMPLES != BLOCK_SAMPLES - 1 || block == 0
-               || core_cycle + SAMPLE_BEATS >= last_block_end + span + 200;
-      end
-      if (index % BLOCK_SAMPLES != 0 || block == 0 || block >= block_plan.size() || block_plan[block] == 0) begin
-        return 1'b1;
-      end
-      return core_cycle >= last_handed_end + handed_gap - BLOCK_SAMPLES * SAMPLE_BEATS;
+      return index % BLOCK_SAMPLES != BLOCK_SAMPLES - 1 || block == 0
+             || core_cycle + SAMPLE_BEATS >= last_block_end + span + 200;
     endfunction
 
     function automatic void start_sample(int band);
@@ -214,7 +209,6 @@ package acm_bench_pkg;
 
     function automatic void finish_sample(int band);
       int index;
-      int block;
       index = band_capture_index[band];
       if (index < 0) begin
         return;
@@ -223,22 +217,99 @@ package acm_bench_pkg;
       if (index % BLOCK_SAMPLES == BLOCK_SAMPLES - 1) begin
         last_block_end = core_cycle;
       end
-      if (pace_blocks && index % BLOCK_SAMPLES == BLOCK_SAMPLES - 1) begin
-        block = index / BLOCK_SAMPLES;
-        if (block < block_plan.size()) begin
-          if (block_plan[block] != 0) begin
-            last_handed_end = core_cycle;
-          end else if (core_cycle > last_handed_end + span - 300) begin
-            fail($sformatf("bench pacing: block %0d to be dropped completes after the pass", block));
+    endfunction
+
+    // timed stream
+
+    // the captured band sends whole samples from the cycles in timed_start, and the other bands share the rest
+    // of each period, one sample each
+    bit timed_stream = 1'b0;
+    bit timed_others = 1'b0;
+    longint timed_origin = 0;
+    longint timed_start [$];
+    int timed_next = 0;
+    int timed_index = -1;
+    longint timed_period = -1;
+    int period_beats [BANDS];
+
+    task automatic start_timed_stream(bit others);
+      timed_start.delete();
+      timed_next = 0;
+      timed_origin = core_cycle + 1;
+      timed_period = -1;
+      timed_others = others;
+      timed_stream = 1'b1;
+    endtask
+
+    task automatic stop_timed_stream();
+      timed_stream = 1'b0;
+      timed_start.delete();
+      timed_next = 0;
+    endtask
+
+    function automatic longint period_start(longint period);
+      return timed_origin + period * SAMPLE_PERIOD;
+    endfunction
+
+    function automatic bit [68:0] timed_beat();
+      int beat;
+      int chosen;
+      longint period;
+      bit [63:0] data;
+
+      // captured band
+      if (timed_next < timed_start.size() && core_cycle >= timed_start[timed_next]) begin
+        beat = int'(core_cycle - timed_start[timed_next]);
+        if (beat == 0) begin
+          timed_index = capture_armed ? captured.size() : -1;
+          band_sample[capture_band] = make_sample(timed_index >= 0, timed_index);
+          if (timed_index >= 0) begin
+            captured.push_back(band_sample[capture_band]);
+            captured_end.push_back(-1);
           end
         end
+        if (beat == SAMPLE_BEATS - 1) begin
+          if (timed_index >= 0) begin
+            captured_end[timed_index] = core_cycle;
+          end
+          timed_next++;
+        end
+        return {1'b1, beat == 0, 3'(capture_band), band_sample[capture_band][64*beat +: 64]};
       end
+
+      // other bands
+      period = (core_cycle - timed_origin) / SAMPLE_PERIOD;
+      if (period != timed_period) begin
+        timed_period = period;
+        foreach (period_beats[b]) begin
+          period_beats[b] = 0;
+        end
+      end
+      chosen = -1;
+      for (int step = 0; step < BANDS && timed_others && chosen < 0; step++) begin
+        if ((band_pointer + step) % BANDS != capture_band && period_beats[(band_pointer + step) % BANDS] < SAMPLE_BEATS) begin
+          chosen = (band_pointer + step) % BANDS;
+        end
+      end
+      if (chosen < 0) begin
+        return {1'b0, 1'(random32()), 3'(random32()), random32(), random32()};
+      end
+      band_pointer = (chosen + 1) % BANDS;
+      if (period_beats[chosen] == 0) begin
+        band_sample[chosen] = make_sample(1'b0, 0);
+      end
+      data = band_sample[chosen][64*period_beats[chosen] +: 64];
+      period_beats[chosen]++;
+      return {1'b1, period_beats[chosen] == 1, 3'(chosen), data};
     endfunction
 
     function automatic bit [68:0] next_beat();
       int candidates [$];
       int chosen;
       bit [63:0] data;
+      if (timed_stream) begin
+        return timed_beat();
+      end
       for (int b = 0; b < BANDS; b++) begin
         if (band_enable[b] && !band_active[b] && !band_hold[b] && core_cycle >= band_next_start[b] && pace_allows(b)) begin
           start_sample(b);
@@ -399,6 +470,7 @@ package acm_bench_pkg;
     // register port
 
     bit register_previous_ack = 1'b0;
+    realtime ack_seen_time = 0.0;
     logic [31:0] register_previous_data = '0;
 
     function void cfg_edge();
@@ -452,6 +524,7 @@ package acm_bench_pkg;
           return;
         end
       end while (pins.reg_ack !== 1'b1);
+      ack_seen_time = $realtime;
       read_data = pins.reg_rdata;
       pins.reg_req <= 1'b0;
       pins.reg_write <= 1'(random32());
@@ -779,7 +852,7 @@ package acm_bench_pkg;
       capture_armed = 1'b0;
       integrated = 0;
       for (int b = 0; integrated <= integration_length; b++) begin
-        if (pace_blocks && (b >= block_plan.size() || block_plan[b] == 0)) begin
+        if (drops_planned && (b >= block_plan.size() || block_plan[b] == 0)) begin
           continue;
         end
         if (captured.size() < BLOCK_SAMPLES * (b + 1) || captured_end[BLOCK_SAMPLES * b + BLOCK_SAMPLES - 1] < 0) begin
@@ -880,6 +953,22 @@ package acm_bench_pkg;
 
     task automatic hold_reset(real nanoseconds);
       #(nanoseconds);
+    endtask
+
+    // holds the cfg reset while the write inputs move to a register every cycle, reg_req low
+    task automatic scramble_in_reset(real nanoseconds);
+      realtime ending;
+      bit [7:0] addresses [9];
+      addresses = '{ADDR_BAND, ADDR_STRIP, ADDR_LENGTH, ADDR_SHIFT, ADDR_WINDOW_ADDR,
+                    ADDR_WINDOW_DATA, ADDR_WINDOW_DATA + 1, ADDR_WINDOW_DATA + 2, ADDR_WINDOW_DATA + 3};
+      ending = $realtime + nanoseconds;
+      while ($realtime < ending) begin
+        @(negedge pins.cfg_clk);
+        pins.reg_req <= 1'b0;
+        pins.reg_write <= 1'b1;
+        pins.reg_addr <= addresses[random32() % 9];
+        pins.reg_wdata <= random32();
+      end
     endtask
 
     // run start
@@ -1112,20 +1201,74 @@ package acm_bench_pkg;
       run_readout();
     endtask
 
+    task automatic wait_core_cycle(longint cycle);
+      while (core_cycle < cycle) begin
+        @(negedge pins.cfg_clk);
+      end
+    endtask
+
     task automatic test_overrun();
+      bit [31:0] status;
       int band;
+      int offset;
+      longint first_period;
+      longint start_cycle;
+      longint handover;
+      longint third_start;
+      longint last_start;
       band = random_range(0, 4);
-      set_streams(1 << band, SAMPLE_BEATS, 1'b0, 0);
-      pace_blocks = 1'b1;
-      block_plan = '{1, 0, 0, 1, 0, 1};
-      handed_gap = span + 400;
       set_register(ADDR_SHIFT, 5);
       load_gains(0);
-      load_model(0);
-      begin_integration(band, random_range(0, 15), 2);
-      end_integration(1'b0, 1'b1);
-      pace_blocks = 1'b0;
+
+      // specified stream, placed for the longest waits that its periods allow
+      start_timed_stream(1'b1);
+      begin_integration(band, random_range(0, 15), 3);
+      first_period = (core_cycle - timed_origin) / SAMPLE_PERIOD + 2;
+      for (int n = 0; n < 6 * BLOCK_SAMPLES; n++) begin
+        case (n % BLOCK_SAMPLES)
+          0: offset = 0;
+          BLOCK_SAMPLES - 1: offset = (n / BLOCK_SAMPLES) % 2 == 0 ? SAMPLE_PERIOD - SAMPLE_BEATS : 0;
+          default: offset = random_range(0, SAMPLE_PERIOD - SAMPLE_BEATS);
+        endcase
+        timed_start.push_back(period_start(first_period + n) + offset);
+      end
+      wait_core_cycle(period_start(first_period + 4 * BLOCK_SAMPLES) + 20);
+      read_status(status);
+      check_status(status, 32'hf7, 32'h03, "specified stream after its last block");
+      end_integration(1'b0, 1'b0);
+      stop_timed_stream();
       ready_mode = 1;
+      run_readout();
+
+      // Faster than specified, with samples back to back. Block 1 waits for the pass of block 0. Block 2 waits
+      // for the pass of block 1 and is dropped by the first word of block 3, which waits in turn. Block 4, the
+      // last, waits for the pass of block 3 while the band runs on.
+      start_timed_stream(1'b0);
+      begin_integration(band, random_range(0, 15), 3);
+      drops_planned = 1'b1;
+      block_plan = '{1, 1, 0, 1, 1};
+      start_cycle = core_cycle + 100;
+      handover = start_cycle + BLOCK_SAMPLES * SAMPLE_BEATS - 1;
+      third_start = handover + span + SPAN_MARGIN + 200;
+      last_start = handover + 2 * (span + SPAN_MARGIN) + 200;
+      for (int n = 0; n < 2 * BLOCK_SAMPLES; n++) begin
+        timed_start.push_back(start_cycle + n * SAMPLE_BEATS);
+      end
+      for (int n = 0; n < 2 * BLOCK_SAMPLES; n++) begin
+        timed_start.push_back(third_start + n * SAMPLE_BEATS);
+      end
+      for (int n = 0; n < 3 * BLOCK_SAMPLES; n++) begin
+        timed_start.push_back(last_start + n * SAMPLE_BEATS);
+      end
+      wait_core_cycle(handover + span + SPAN_MARGIN + 20);
+      read_status(status);
+      check_status(status, 32'hf7, 32'h03, "block handed over after waiting for the lanes");
+      wait_core_cycle(third_start + BLOCK_SAMPLES * SAMPLE_BEATS + 1 + 20);
+      read_status(status);
+      check_status(status, 32'hf7, 32'h43, "waiting block met by the first word of the next");
+      end_integration(1'b0, 1'b1);
+      drops_planned = 1'b0;
+      stop_timed_stream();
       run_readout();
     endtask
 
@@ -1359,6 +1502,108 @@ package acm_bench_pkg;
       clear_refusals(status);
     endtask
 
+    // shortest legal core reset, started a given time after reg_req rises
+    task automatic reset_after_request(real delay, output realtime asserted);
+      @(posedge pins.reg_req);
+      #(delay);
+      asserted = $realtime;
+      pins.core_rst_n = 1'b0;
+      disarm_result();
+      capture_armed = 1'b0;
+      #(RESET_CYCLES * cfg_period_ns());
+      pins.core_rst_n = 1'b1;
+    endtask
+
+    task automatic command_across_reset(real delay);
+      bit [31:0] status;
+      bit [31:0] unused;
+      bit completed;
+      realtime asserted;
+      realtime acknowledged;
+      longint quiet_end;
+      string what;
+      what = $sformatf("integrate with a core reset %0.1f ns after reg_req", delay);
+      fork
+        register_access(1'b1, ADDR_COMMAND, OP_INTEGRATE, unused, completed);
+        reset_after_request(delay, asserted);
+      join
+      acknowledged = ack_seen_time;
+      if (!completed) begin
+        fail({what, ": the access did not complete"});
+      end
+      read_status(status);
+      if (status[COMMAND_REFUSED] && asserted > acknowledged) begin
+        fail({what, ": refused after it had been acknowledged"});
+      end
+      clear_refusals(status);
+      wait_core_ready();
+
+      // the command must not come back once the core is out of reset
+      quiet_end = core_cycle + 300;
+      while (core_cycle < quiet_end) begin
+        read_status(status);
+        check_status(status, 32'h4ff, 32'h0, what);
+      end
+    endtask
+
+    task automatic window_read_across_reset(real delay);
+      bit [31:0] status;
+      bit [31:0] unused;
+      bit [31:0] value;
+      bit [127:0] previous;
+      bit [127:0] word;
+      bit [127:0] seen;
+      bit [8:0] address;
+      bit [8:0] next_address;
+      bit completed;
+      bit refused;
+      realtime asserted;
+      realtime acknowledged;
+      string what;
+      address = {1'(random32()), 8'(random32())};
+      previous = random_model_word();
+      word = address[8] ? {64'h0, model.gains[address[7:0]]} : model.sky_model[address[7:0]];
+      what = $sformatf("window read of %s word %0d with a core reset %0.2f ns after reg_req",
+                       address[8] ? "gains" : "model", address[7:0], delay);
+      set_register(ADDR_WINDOW_ADDR, address);
+      for (int i = 0; i < 4; i++) begin
+        set_register(ADDR_WINDOW_DATA + 8'(i), previous[32*i +: 32]);
+      end
+      fork
+        register_access(1'b1, ADDR_WINDOW_CMD, 32'h2, unused, completed);
+        reset_after_request(delay, asserted);
+      join
+      acknowledged = ack_seen_time;
+      if (!completed) begin
+        fail({what, ": the access did not complete"});
+      end
+      read_status(status);
+      refused = status[WINDOW_REFUSED];
+      if (refused && asserted > acknowledged) begin
+        fail({what, ": refused after it had been acknowledged"});
+      end
+      clear_refusals(status);
+
+      // a refused read leaves the window alone, a performed one loads the whole word and steps the address
+      for (int i = 0; i < 4; i++) begin
+        read_register(ADDR_WINDOW_DATA + 8'(i), value);
+        seen[32*i +: 32] = value;
+        shadow[ADDR_WINDOW_DATA + i] = value;
+      end
+      if (seen !== (refused ? previous : word)) begin
+        fail($sformatf("%s: %s, expected WINDOW_DATA %h, seen %h", what, refused ? "refused" : "performed",
+                       refused ? previous : word, seen));
+      end
+      next_address = refused ? address : {address[8], address[7:0] + 8'd1};
+      read_register(ADDR_WINDOW_ADDR, value);
+      shadow[ADDR_WINDOW_ADDR] = value;
+      if (value !== 32'(next_address)) begin
+        fail($sformatf("%s: %s, expected WINDOW_ADDR %h, seen %h", what, refused ? "refused" : "performed",
+                       next_address, value));
+      end
+      wait_core_ready();
+    endtask
+
     task automatic test_core_reset();
       bit [31:0] status;
       bit taken;
@@ -1439,6 +1684,14 @@ package acm_bench_pkg;
       end
       window_check(1'b0, address, "model word after refused write");
 
+      // resets around the core's answer
+      for (int step = 0; step <= 20; step++) begin
+        command_across_reset(2.0 * step);
+      end
+      for (int step = 0; step <= 60; step++) begin
+        window_read_across_reset(0.5 * step);
+      end
+
       // full operation after the resets
       begin_integration(band, random_range(0, 15), 0);
       end_integration(1'b0, 1'b0);
@@ -1474,7 +1727,7 @@ package acm_bench_pkg;
           assert_cfg_reset();
         end
       join
-      hold_reset(100.0);
+      scramble_in_reset(100.0);
       release_cfg_reset();
       expect_register(ADDR_BAND, 32'hffffffff, shadow[ADDR_BAND], "BAND after cfg reset");
       check_shadows("configuration after cfg reset");
@@ -1484,7 +1737,7 @@ package acm_bench_pkg;
         try_access(1'b0, ADDR_STATUS, 32'h0);
         assert_cfg_reset(1'b1);
       join
-      hold_reset(100.0);
+      scramble_in_reset(100.0);
       release_cfg_reset();
       read_status(status);
       check_status(status, 32'h3ff, 32'h3, "integration running across cfg reset");
@@ -1516,12 +1769,13 @@ package acm_bench_pkg;
           assert_cfg_reset();
         end
       join
-      hold_reset(100.0);
+      scramble_in_reset(100.0);
       release_cfg_reset();
       read_register(ADDR_WINDOW_ADDR, value);
       if (value != {1'b0, 8'(address)} && value != {1'b0, 8'(address + 1)}) begin
         fail($sformatf("WINDOW_ADDR after cfg reset: expected %h or %h, seen %h", address, address + 1, value));
       end
+      expect_register(ADDR_SPAN, 32'hffffffff, span, "SPAN after cfg reset during a window write");
       read_status(status);
       check_status(status, 32'h300, 32'h0, "sticky bits after cfg reset");
       check_status(status, 32'h7, 32'h7, "readout running across cfg reset");
@@ -1549,8 +1803,9 @@ package acm_bench_pkg;
           assert_cfg_reset();
         end
       join
-      hold_reset(100.0);
+      scramble_in_reset(100.0);
       release_cfg_reset();
+      check_shadows("configuration after cfg reset during a command");
       read_status(status);
       taken = status[BUSY];
       if (taken) begin
@@ -1569,6 +1824,21 @@ package acm_bench_pkg;
       ready_mode = 0;
       run_readout();
       run_solve();
+
+      // idle, with every configuration and window register holding a new value
+      set_register(ADDR_BAND, random32());
+      set_register(ADDR_STRIP, random32());
+      set_register(ADDR_LENGTH, random32());
+      set_register(ADDR_SHIFT, random32());
+      set_register(ADDR_WINDOW_ADDR, random32());
+      for (int i = 0; i < 4; i++) begin
+        set_register(ADDR_WINDOW_DATA + 8'(i), random32());
+      end
+      assert_cfg_reset();
+      scramble_in_reset(100.0);
+      release_cfg_reset();
+      check_shadows("configuration after cfg reset while idle");
+      expect_register(ADDR_SPAN, 32'hffffffff, span, "SPAN after cfg reset while idle");
     endtask
 
     // watchdog
