@@ -10,7 +10,7 @@ if {[info exists ::env(PICTURE_FILE)]} {
 } else {
   set picture_file [file join $build_dir acm.png]
 }
-set picture_width 600
+set picture_width 420
 
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
@@ -25,5 +25,5 @@ save_image -width [expr {4 * $picture_width}] \
   -display_option {Nets/Ground false} \
   -display_option {Misc/Instances/Names false} \
   $large
-exec magick $large -resize ${picture_width}x $picture_file
+exec magick $large -resize ${picture_width}x -colors 64 $picture_file
 file delete $large
