@@ -75,3 +75,25 @@ this table. A change to rtl/ after the RTL freeze has a record of its own: rtl-0
      - not rerun
      - 21,195
      - signoff-02.rst
+   * - route-02
+     - 4c27304
+     - GDS
+     - 54,574
+     - +32.6
+     - 0
+     - +3.8 (FF)
+     - 1
+     - 0 router
+     - 21,154
+     - route-02.rst
+   * - signoff-03
+     - 4c27304
+     - make signoff from a clean clone, layout of route-02
+     - 54,574
+     - +41.6
+     - 0
+     - +2.3 (FF)
+     - 1
+     - sign-off drc pass
+     - 21,154
+     - signoff-03.rst
