@@ -123,16 +123,18 @@ fix of its row, and must make the named run fail.
      - Sign-off's port skew figure and the two-instance comparison
    * - Block dropped at seven lanes
      - serious
-     - At seven lanes the lanes hold a block for up to 2,384 cycles from its
+     - At seven lanes the lanes hold a block for 2,374 cycles after its
        hand-over. A band's 64 beats may sit anywhere in each 320-cycle period,
        so block 0 can end at cycle 2,559 and block 1 at 4,863, while the lanes
-       hold block 0 until about 4,940. The plan dropped block 1 as an overrun,
+       hold block 0 until cycle 4,933. The plan dropped block 1 as an overrun,
        though block 2 cannot start before 5,120.
      - A full buffer waits for the lanes. A waiting block is dropped only when
        the next block has a word to write before the lanes are free, and the
        capture stops once the last block is complete. The specified stream
        then never overruns at any lane count.
-     - bench run overrun, at seven lanes in CI; fault patch
+     - bench run overrun, at seven lanes in CI, which also drops a waiting
+       block one cycle before the lanes are free and hands it over in the
+       cycle they are; fault patch
        ``tests/faults/block_dropped_while_lanes_busy.patch``
    * - Command repeated after a core reset
      - moderate
@@ -148,8 +150,8 @@ fix of its row, and must make the named run fail.
      - core_reset, with the core reset at offsets across the answer to an
        integrate command. Each of the two measures alone prevents the repeat
        at legal reset lengths, so the run cannot show the loss of one: with
-       the detector reset to 0 it still passes, and that mutant is listed in
-       signoff/pending.
+       the detector reset to 0 it still passes, and that mutant survives in
+       sign-off's mutant check.
    * - Holding registers loaded in reset
      - moderate
      - The core's span holding register is full and the register port is

@@ -735,15 +735,17 @@ The lanes hold a buffer from the hand-over until its pass has ended and its
 last bank write has landed. A block's hand-over is the cycle in which its last
 beat (or the beat that ends a short sample 7) is at ``stream_in`` if the lanes
 are free then, and otherwise the cycle in which they become free. Counted from
-the hand-over, the lanes are busy for at least SPAN and at most SPAN + 32
-cycles. A waiting block whose next block's first word arrives inside that
-margin may be integrated or dropped.
+the hand-over as cycle 0, the lanes are busy up to cycle SPAN + 22 and free
+from cycle SPAN + 23, at every lane count. A waiting block is therefore
+dropped if beat 1 of the next block's sample 0 is at ``stream_in`` in cycle
+SPAN + 22 or earlier, and is otherwise handed over in cycle SPAN + 23, which
+becomes its own cycle 0.
 
 The specified stream never overruns, however its subbands interleave. Each
 sample of the band lies within its own period of 320 cycles, so a block ends
 before the period of the next block's sample 0 begins. If the previous block
-was handed over by the end of its own last period, its pass ends at most
-SPAN + 32 cycles later, which is less than 2,560 at every lane count. The
+was handed over by the end of its own last period, the lanes are free
+SPAN + 23 cycles later, which is less than 2,560 at every lane count. The
 lanes are then free before the end of the current block's last period, so the
 current block too is handed over by then, before the next block's first
 word.
@@ -792,8 +794,9 @@ Requests that meet
      - The order is free (section Integrate).
    * - First word of the next block while a block waits, as the lanes
        become free
-     - The order is free within SPAN to SPAN + 32 cycles of the previous
-       hand-over (section Overrun).
+     - Not free. The word drops the waiting block in cycle SPAN + 22 after
+       the previous hand-over or earlier, and from cycle SPAN + 23 the waiting
+       block is handed over first (section Overrun).
    * - The core's answer to a COMMAND or WINDOW_CMD access and a core reset
      - The order is free. The access completes as answered or as refused
        (section Core reset).

@@ -952,7 +952,9 @@ read against the model. It has these runs:
      - Short and long samples in several places, including sample 7 and the
        last block
    * - ``+test=overrun``
-     - A stream faster than specified, with dropped blocks
+     - A specified stream placed for the longest waits; a faster stream with
+       waiting and dropped blocks; the next block's first word one cycle
+       before and in the cycle that the lanes are free
    * - ``+test=commands``
      - Refusals, aborts of each operation, the window rules, W1C bits and
        unlisted addresses

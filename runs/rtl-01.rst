@@ -8,7 +8,7 @@ Reason
 ------
 
 With the first rule, a block that completed while the lanes still held the other buffer was dropped at once as an
-overrun. At seven lanes the lanes hold a buffer for up to 2,384 cycles from its hand-over, while a band's 64 beats may
+overrun. At seven lanes the lanes hold a buffer for 2,374 cycles after its hand-over, while a band's 64 beats may
 lie anywhere in each 320-cycle period. Block 0 can then end at cycle 2,559 and block 1 at 4,863, before the lanes free
 block 0's buffer, although no word of block 2 can arrive before 5,120. A specified stream lost a block.
 

@@ -8,7 +8,8 @@ package acm_bench_pkg;
   localparam int BANDS = 5;
   localparam int SAMPLE_PERIOD = 320;
   localparam int RESET_CYCLES = 8;
-  localparam int SPAN_MARGIN = 32;
+  // the lanes are free this many cycles more than SPAN after a hand-over (interface, section Overrun)
+  localparam int RELEASE_DELAY = 23;
   localparam int ABORT_BEATS = 32;
 
   localparam bit [7:0] ADDR_INFO = 8'h00;
@@ -1249,8 +1250,8 @@ package acm_bench_pkg;
       block_plan = '{1, 1, 0, 1, 1};
       start_cycle = core_cycle + 100;
       handover = start_cycle + BLOCK_SAMPLES * SAMPLE_BEATS - 1;
-      third_start = handover + span + SPAN_MARGIN + 200;
-      last_start = handover + 2 * (span + SPAN_MARGIN) + 200;
+      third_start = handover + span + RELEASE_DELAY + 200;
+      last_start = handover + 2 * (span + RELEASE_DELAY) + 200;
       for (int n = 0; n < 2 * BLOCK_SAMPLES; n++) begin
         timed_start.push_back(start_cycle + n * SAMPLE_BEATS);
       end
@@ -1260,7 +1261,7 @@ package acm_bench_pkg;
       for (int n = 0; n < 3 * BLOCK_SAMPLES; n++) begin
         timed_start.push_back(last_start + n * SAMPLE_BEATS);
       end
-      wait_core_cycle(handover + span + SPAN_MARGIN + 20);
+      wait_core_cycle(handover + span + RELEASE_DELAY + 20);
       read_status(status);
       check_status(status, 32'hf7, 32'h03, "block handed over after waiting for the lanes");
       wait_core_cycle(third_start + BLOCK_SAMPLES * SAMPLE_BEATS + 1 + 20);
@@ -1270,6 +1271,32 @@ package acm_bench_pkg;
       drops_planned = 1'b0;
       stop_timed_stream();
       run_readout();
+
+      // The lanes are free SPAN + RELEASE_DELAY cycles after a hand-over. Block 1 waits for the pass of block 0,
+      // and beat 1 of block 2's sample 0 comes one cycle before that, which drops block 1, or just in time.
+      for (int in_time = 0; in_time <= 1; in_time++) begin
+        start_timed_stream(1'b0);
+        begin_integration(band, random_range(0, 15), 2);
+        drops_planned = 1'b1;
+        if (in_time) begin
+          block_plan = '{1, 1, 1};
+        end else begin
+          block_plan = '{1, 0, 1, 1};
+        end
+        start_cycle = core_cycle + 100;
+        handover = start_cycle + BLOCK_SAMPLES * SAMPLE_BEATS - 1;
+        third_start = handover + span + RELEASE_DELAY - 2 + in_time;
+        for (int n = 0; n < 2 * BLOCK_SAMPLES; n++) begin
+          timed_start.push_back(start_cycle + n * SAMPLE_BEATS);
+        end
+        for (int n = 0; n < (2 - in_time) * BLOCK_SAMPLES; n++) begin
+          timed_start.push_back(third_start + n * SAMPLE_BEATS);
+        end
+        end_integration(1'b0, 1'(!in_time));
+        drops_planned = 1'b0;
+        stop_timed_stream();
+        run_readout();
+      end
     endtask
 
     task automatic test_extremes();
