@@ -97,3 +97,14 @@ this table. A change to rtl/ after the RTL freeze has a record of its own: rtl-0
      - sign-off drc pass
      - 21,154
      - signoff-03.rst
+   * - signoff-04
+     - 19670a6
+     - make signoff from a clean clone, layout of route-02: SIGNOFF PASS
+     - 54,574
+     - +41.6
+     - 0
+     - +2.3 (FF)
+     - 1
+     - sign-off drc pass
+     - 21,154
+     - signoff-04.rst
