@@ -998,5 +998,7 @@ recorded in runs/ with that reason. One such change has been made: the capture
 waits for the lanes instead of dropping a block (runs/rtl-01.rst, for the review
 finding "Block dropped at seven lanes").
 
-The outline that is to join the locked limits at freeze is the measured one: a die
-of 169.3 x 237.1 um with the core 1.08 um inside each edge.
+The outline frozen with the RTL stands in the locked limits as a goal on the
+die area, at most 40,150 um² (signoff/acm.limits.toml). The die is 169.3 x
+237.1 um (40,141 um²), its north-south edge 1.4 times the east-west edge, with
+52% starting utilization and the core 1.08 um inside each edge.

@@ -85,3 +85,8 @@ macro_mw.fakeram_256x64 = 2.0
 figure = "sample_cycles_over_ideal"
 value = "bench_sample_cycles - 2056 / bench_lanes"
 max = 0.99
+
+# outline frozen with the RTL: 169.3 x 237.1 um die, north-south 1.4 x east-west, 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 40150
