@@ -211,3 +211,80 @@ budgets, and the clock insertion estimate of 285 to 345 ps. Their cell
 estimate of about 50,700 did not hold at the first synthesis, which gave
 62,960 cells. Sharing one complex multiplier between the solve and the
 correction brought the block to 51,038 placed cells at eight lanes.
+
+Shared entry select and gain multiplier
+---------------------------------------
+
+The calibrator was later changed so that the solve and the readout share one
+entry select, with its shift-round-saturate stage, and one gain multiplier.
+The change was reviewed in the same way. The requirements, the specification
+and Titawin-ACM ports and registers were read as built, and the RTL was read
+only to confirm cases. The review found one fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 8 30 27 22
+
+   * - Finding
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - Readout part exchange
+     - moderate
+     - R = 1 after the shift, h_p = 1.0 and h_q = j. The correct result
+       R h_p conj(h_q) is −j (I 0, Q −1). The specification said that
+       Y × conj(h_q) is formed with the parts of Y exchanged, but not that
+       the parts of the product are exchanged as well. Read literally, the
+       exchanged Y is j and j × h_q is −1 (I −1, Q 0), so a model or bench
+       written from that paragraph exchanges I and Q of every cross entry.
+       Titawin-ACM ports and registers and the RTL were right.
+     - The specification (section Correction and readout) states that the
+       parts of the product are exchanged again and gives this case.
+     - bench run extremes, which sets inverse gains of 1 and j on six
+       elements and checks four cross entries of its first readout, at
+       SHIFT 0, against hand-worked values and against the model: R = 1 with
+       h_p = 1, h_q = j (Z = −j) and with h_p = j, h_q = 1 (Z = j), and
+       R = 3 + 5j and −7 + 2j with the same two gain orders on a column
+       element. The run failed with a copy of the RTL whose readout omits the
+       second exchange, and with copies of the RTL and the model that both
+       omit the conjugate of h_q, which the run strips (seed 2) still passed.
+
+The following cases were worked through the change and held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Case
+     - Checked against, and covering run
+   * - The solve's two products of an entry are one cycle apart and the
+       readout's five cycles apart, and neither meets another entry's
+       product on the multiplier
+     - Specification, sections Solve and Correction and readout. Runs
+       workload and strips, which compare every sums and readout beat with
+       the model.
+   * - Signs of the four exchanged parts (g_p and the product in the solve,
+       Y and the product in the readout)
+     - Titawin-ACM ports and registers, sections Solve and Readout. The
+       readout by run extremes (directed entries above), the solve by runs
+       two_solves and strips with random complex gains.
+   * - Widths of X, Y and the sums
+     - Specification, sections Solve (table Solve widths) and Correction
+       and readout. Run extremes drives extreme samples, gains and model
+       values.
+   * - Rounding and saturation at SHIFT 0 and 31
+     - Titawin-ACM ports and registers, section Number formats. Run
+       extremes, which solves and reads out at SHIFT 0 and 31.
+   * - Strip boundaries at k = 0 and 15
+     - Runs strips with seeds 1 (k = 0) and 2 (k = 15).
+   * - Order of the accesses to the sums memory
+     - Specification, section Solve. Run two_solves, whose second solve
+       meets the sums of the first, and runs strips.
+   * - At most four beats in flight against eight output places
+     - Specification, section Result port. Run stalls, which holds
+       ``res_ready`` low through the start of a readout and stalls it at
+       random.
+   * - Drain of the shared pipeline between a solve and a readout
+     - Run extremes, which alternates readouts and solves, and run
+       commands, which follows aborted solves and readouts with both.

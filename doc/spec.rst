@@ -472,11 +472,17 @@ A readout walks the bank words in issue order and reads each word once per
 result beat, so a word of two cross entries is read once and a word of four
 autocorrelations twice. The entries of a beat are issued two cycles apart on
 the shared entry select and gain multiplier. Y = R × h_p is formed first, and
-Y × conj(h_q) five cycles later on the same multiplier, with the parts of Y
-exchanged. A beat therefore leaves at most every four cycles, and a readout
-takes about 4,140 ``core_clk`` cycles without stalls. The inverse gains of the
-16 elements of groups a and b are read into registers as the readout starts,
-and the column element's gain is read with the first word of each column.
+Z = Y × conj(h_q) five cycles later on the same multiplier. A beat therefore
+leaves at most every four cycles, and a readout takes about 4,140 ``core_clk``
+cycles without stalls. The inverse gains of the 16 elements of groups a and b
+are read into registers as the readout starts, and the column element's gain
+is read with the first word of each column.
+
+The multiplier does not conjugate. For Z it multiplies Y, with the parts of Y
+exchanged, by h_q, and then exchanges the parts of the product, which gives Z
+as Titawin-ACM ports and registers defines it (section Readout). Both
+exchanges are needed. With R = 1, h_p = 1 and h_q = j, Z is −j (ZI = 0,
+ZQ = −1), whereas exchanging the parts of Y alone would give −1.
 
 R × h_p is at most 2^31 per part, so Y = rne(R × h_p, 14) needs 19 bits and is
 not saturated. Y × conj(h_q) is at most 2^32.5, and after rounding by 14 bits

@@ -129,6 +129,18 @@ package acm_bench_pkg;
     int fixed_from [BLOCK_SAMPLES];
     sample_t fixed_table [BLOCK_SAMPLES];
 
+    // directed cross entries, each formed in one captured sample with x_q = 1, and Z worked by hand for SHIFT 0
+    typedef struct {
+      int row;
+      int column;
+      int sample;
+      bit [15:0] row_value;
+      bit [31:0] expected;
+    } directed_entry_t;
+
+    directed_entry_t directed [$];
+    bit [31:0] directed_gain [int];
+
     bit drops_planned = 1'b0;
     int block_plan [$];
     longint last_block_end = 0;
@@ -159,6 +171,17 @@ package acm_bench_pkg;
         position = index % BLOCK_SAMPLES;
         for (int e = fixed_from[position]; e < ELEMENTS; e++) begin
           sample[16*e +: 16] = fixed_table[position][16*e +: 16];
+        end
+      end
+      if (capture && directed.size() != 0) begin
+        foreach (directed_gain[e]) begin
+          sample[16*e +: 16] = '0;
+        end
+        foreach (directed[d]) begin
+          if (directed[d].sample == index) begin
+            sample[16*directed[d].row +: 16] = directed[d].row_value;
+            sample[16*directed[d].column +: 16] = 16'h0001;
+          end
         end
       end
       return sample;
@@ -376,6 +399,7 @@ package acm_bench_pkg;
     int beats_seen = 0;
     int beats_checked = 0;
     int beats_nonzero = 0;
+    bit [63:0] beats_taken [$];
     int accesses = 0;
 
     function automatic bit next_ready();
@@ -432,6 +456,7 @@ package acm_bench_pkg;
           number = expect_total - expect_queue.size();
           wanted = expect_queue.pop_front();
           beats_seen++;
+          beats_taken.push_back(pins.res_data);
           if (expect_values) begin
             beats_checked++;
             beats_nonzero += (wanted.data != 0);
@@ -693,6 +718,7 @@ package acm_bench_pkg;
       expect_values = values;
       expect_name = name;
       beats_seen = 0;
+      beats_taken.delete();
       result_seen_valid = 1'b0;
       expect_state = 1;
     endtask
@@ -1299,19 +1325,75 @@ package acm_bench_pkg;
       end
     endtask
 
+    // the last readout's beats must hold the hand-worked Z of each directed entry, and so must the model
+    task automatic check_directed(int strip);
+      int row;
+      int column;
+      int entry;
+      bit [31:0] wanted;
+      bit [31:0] seen;
+      foreach (directed[d]) begin
+        entry = -1;
+        for (int e = 0; e < ENTRIES && entry < 0; e++) begin
+          entry_pair(strip, e, row, column);
+          if (row == directed[d].row && column == directed[d].column) begin
+            entry = e;
+          end
+        end
+        wanted = directed[d].expected;
+        seen = model.corrected_entry(strip, 0, entry);
+        if (seen !== wanted) begin
+          fail($sformatf("model: directed entry (%0d, %0d) expected I %0d Q %0d, gives I %0d Q %0d", directed[d].row,
+                         directed[d].column, $signed(wanted[15:0]), $signed(wanted[31:16]), $signed(seen[15:0]),
+                         $signed(seen[31:16])));
+        end
+        if (entry / 2 >= beats_taken.size()) begin
+          fail($sformatf("directed entry (%0d, %0d): beat %0d not taken", directed[d].row, directed[d].column, entry / 2));
+          continue;
+        end
+        seen = beats_taken[entry / 2][32 * (entry % 2) +: 32];
+        if (seen !== wanted) begin
+          fail($sformatf("readout of directed entry (%0d, %0d), beat %0d: expected I %0d Q %0d, seen I %0d Q %0d",
+                         directed[d].row, directed[d].column, entry / 2, $signed(wanted[15:0]), $signed(wanted[31:16]),
+                         $signed(seen[15:0]), $signed(seen[31:16])));
+        end
+      end
+    endtask
+
     task automatic test_extremes();
       int band;
+      int strip;
+      int base;
       band = random_range(0, 4);
+      strip = random_range(0, 15);
       set_streams(5'b11111, 320, 1'b1, 0);
       data_mode = 1;
       set_register(ADDR_SHIFT, 0);
       load_gains(1);
       load_model(1);
-      begin_integration(band, random_range(0, 15), 1);
+
+      // inverse gains of 1 and j, and cross entries that take them in both orders (z = -j, j, 5 - 3j, -2 - 7j)
+      base = 8 * strip;
+      directed_gain[base] = 32'h0000_4000;
+      directed_gain[base + 1] = 32'h4000_0000;
+      directed_gain[base + 2] = 32'h4000_0000;
+      directed_gain[base + 3] = 32'h0000_4000;
+      directed_gain[base + 8] = 32'h0000_4000;
+      directed_gain[base + 9] = 32'h4000_0000;
+      directed.push_back('{row: base, column: base + 1, sample: 0, row_value: 16'h0001, expected: {16'hffff, 16'h0000}});
+      directed.push_back('{row: base + 2, column: base + 3, sample: 1, row_value: 16'h0001, expected: {16'h0001, 16'h0000}});
+      directed.push_back('{row: base, column: base + 9, sample: 2, row_value: 16'h0503, expected: {16'hfffd, 16'h0005}});
+      directed.push_back('{row: base + 1, column: base + 8, sample: 3, row_value: 16'h02f9, expected: {16'hfff9, 16'hfffe}});
+      foreach (directed_gain[e]) begin
+        window_write(1'b1, e, {64'h0, directed_gain[e], model.gains[e][31:0]});
+      end
+
+      begin_integration(band, strip, 1);
       end_integration(1'b0, 1'b0);
       ready_mode = 1;
       ready_low_percent = 10;
       run_readout();
+      check_directed(strip);
       run_solve();
       set_register(ADDR_SHIFT, 31);
       run_readout();
