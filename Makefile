@@ -14,6 +14,7 @@ FLOORPLAN_SCRIPT = flow/floorplan.tcl
 PLACE_SCRIPT = flow/place.tcl
 CTS_SCRIPT = flow/cts.tcl
 ROUTE_SCRIPT = flow/route.tcl
+ECO_SCRIPT = flow/eco.tcl
 FINISH_SCRIPT = flow/finish.tcl
 GDS_SCRIPT = flow/gds.py
 # each stage depends on the scripts it sources, so that editing a later stage keeps the earlier databases
@@ -21,6 +22,7 @@ FLOORPLAN_DEPS = flow/settings.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan_swa
 PLACE_DEPS = flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl flow/scan_procs.tcl
 CTS_DEPS = flow/settings.tcl flow/corners.tcl flow/cts.tcl flow/scan_reorder.tcl flow/scan_procs.tcl $(wildcard tools/hooks/cts.tcl)
 ROUTE_DEPS = flow/settings.tcl flow/corners.tcl flow/route.tcl $(wildcard tools/hooks/route.tcl)
+ECO_DEPS = flow/settings.tcl flow/corners.tcl flow/eco.tcl flow/extract.tcl $(wildcard tools/hooks/eco.tcl) $(sort $(wildcard eco/*.tcl))
 FINISH_DEPS = flow/settings.tcl flow/corners.tcl flow/finish.tcl
 EQUIV_NETLIST = $(RESULTS)/place.v
 
@@ -39,7 +41,7 @@ export SDC_FILE = $(abspath $(SDC_FUNC))
 export THREADS
 export FLOW_HOME
 
-.PHONY: all synth floorplan place cts route finish gds equivalence bench check clean views pair own-checks check-cases
+.PHONY: all synth floorplan place cts route eco finish gds equivalence bench check clean views pair own-checks check-cases
 .PHONY: clock-check vt-check final-floorplan scan-check unknown-check
 .PHONY: ci check-floorplan check-floorplan-cases picture signoff power-sources
 .DELETE_ON_ERROR:
@@ -55,6 +57,8 @@ place: $(RESULTS)/place.odb
 cts: $(RESULTS)/cts.odb
 
 route: $(RESULTS)/route.odb
+
+eco: $(RESULTS)/eco.odb
 
 finish: $(RESULTS)/final.def
 
@@ -79,8 +83,12 @@ $(RESULTS)/cts.odb: $(RESULTS)/place.odb $(CTS_DEPS) $(SDC_ALL)
 $(RESULTS)/route.odb: $(RESULTS)/cts.odb $(ROUTE_DEPS) $(SDC_ALL)
 	$(call layout,route,$(ROUTE_SCRIPT))
 
+# timing repair on the extracted wires of the routed database, and any later change to the frozen design
+$(RESULTS)/eco.odb: $(RESULTS)/route.odb $(ECO_DEPS) $(SDC_ALL)
+	$(call layout,eco,$(ECO_SCRIPT))
+
 # the final database, DEF, netlist and parasitics, with their checks
-$(RESULTS)/final.def: $(RESULTS)/route.odb $(FINISH_DEPS) $(SDC_ALL)
+$(RESULTS)/final.def: $(RESULTS)/eco.odb $(FINISH_DEPS) $(SDC_ALL)
 	$(call layout,finish,$(FINISH_SCRIPT))
 
 $(RESULTS)/final.odb $(RESULTS)/final.v: $(RESULTS)/final.def ;
@@ -186,7 +194,7 @@ $(SRAM_POWER_VIEWS) &: scripts/sram_power_views.tcl
 CASES = $(RESULTS)/cases
 fails_on = ($(1)) > $(CASES)/$(2).log 2>&1; test $$? -ne 0 && grep -q '$(3): FAIL' $(CASES)/$(2).log && echo "$(2): failed as it should"
 
-check-cases: $(VIEWS)/acm.v $(VIEWS)/acm_ss.lib $(VIEWS)/acm_ss.spef $(RESULTS)/final.def
+check-cases: $(VIEWS)/acm.v $(VIEWS)/acm_ss.lib $(VIEWS)/acm_ss.spef $(RESULTS)/final.def $(RESULTS)/eco.odb
 	mkdir -p $(CASES)
 	$(call fails_on,CHECK_CASE=tests/cases/clock_late_bank.tcl $(call layout,clock_tree_case,scripts/clock_tree.tcl),clock_tree,clock tree)
 	$(call fails_on,CHECK_CASE=tests/cases/vt_mix_fast_adders.tcl tclsh scripts/vt_mix.tcl $(VIEWS)/acm.v,vt_mix,vt mix)
@@ -195,6 +203,10 @@ check-cases: $(VIEWS)/acm.v $(VIEWS)/acm_ss.lib $(VIEWS)/acm_ss.spef $(RESULTS)/
 	$(call fails_on,CHECK_CASE=tests/cases/sram_leakage_left.tcl tclsh scripts/sram_power_views.tcl $(CASES)/sram $(addprefix $(PLATFORM_DIR)/lib/NLDM/,$(notdir $(SRAM_POWER_VIEWS))),sram_power_views,sram power views)
 	$(call fails_on,tclsh tests/cases/pair_shifted_arc.tcl $(VIEWS)/acm_ss.lib $(CASES)/acm_ss.lib && PAIR_CORNER=ss PAIR_MODEL=$(CASES)/acm_ss.lib $(call layout,pair_ss_case,flow/pair.tcl),pair_ss,pair ss)
 	$(call fails_on,CHECK_DEF=$(abspath $(RESULTS)/final.def) CHECK_CASE=tests/cases/floorplan_tracks.tcl openroad -no_init -no_splash -exit flow/check_floorplan.tcl,final_floorplan,floorplan check)
+	mkdir -p $(CASES)/eco/reports
+	cp $(RESULTS)/route.odb $(CASES)/eco/
+	cp $(RESULTS)/reports/route_drc.rpt $(CASES)/eco/reports/
+	$(call fails_on,BUILD_DIR=$(abspath $(CASES)/eco) CHECK_CASE=tests/cases/eco_clock_resized.tcl $(call layout,eco_case,$(ECO_SCRIPT)),eco,eco)
 
 # the placed design against the floorplan and scan targets, and each broken case failing its own item
 FLOORPLAN_CASES = $(sort $(wildcard tests/cases/floorplan_*.tcl))

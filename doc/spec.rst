@@ -876,6 +876,36 @@ A routed trial measured an insertion delay of 177 to 241 ps and a skew of
 the typical-only SRAM views and are estimates. ``cfg_clk`` drives a small tree
 of 242 flops in the north middle.
 
+Repair after routing
+--------------------
+
+Routing ends with the extracted wires of the routed database. The ECO stage
+(``make eco``, ``flow/eco.tcl``) then repairs on the extracted wires of that
+database, extracted with the resistance of the vias, as sign-off extracts
+them. The router's own extraction leaves the vias' resistance out and models
+the wires a little differently, and on the same layout it read hold at FF up
+to 3 ps better than sign-off's extraction (runs/eco-01.rst). Hold is repaired at every
+corner up to a margin of 6 ps wherever it falls short, and setup only where it
+misses. Every existing cell is locked while the new cells are legalized, and
+the repair may neither move cells along late paths nor change the clock tree.
+The wires of the nets whose pins changed are removed and routed again, and all
+other wires stay. Because the new wires shift hold by a few tenths of a ps, a
+round that ends short of the margin is followed by another on the new
+extraction, up to three rounds. The stage fails on a router violation beyond
+those that routing left, on negative setup or hold at any corner, and on any
+change to the driver, loads or wire of a clock net. Its before-and-after
+figures are written to ``reports/eco_summary.txt``.
+
+A later change to the frozen design enters the flow at this stage. A
+metal-only or functional change is written as a Tcl script in ``eco/``, which
+the stage sources on the routed database ahead of its repair. Any RTL or
+testbench change that goes with it is kept as a patch in ``eco/`` and applied
+by make to a copy of rtl/ and tb/. rtl/ and the other stages stay as they were
+frozen, so make still rebuilds the frozen database, and the changed design is
+signed off by a configuration of its own with the same limits, a ``[frozen]``
+table of what may not change, and its own targets. No such change has been
+made, so ``eco/`` does not exist yet.
+
 Threshold voltages
 ------------------
 

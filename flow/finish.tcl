@@ -6,7 +6,7 @@ file mkdir $report_dir
 set failures {}
 
 source [file join $flow_dir corners.tcl]
-read_db [file join $build_dir route.odb]
+read_db [file join $build_dir eco.odb]
 set block [ord::get_db_block]
 
 set ::clock_tree_built 1

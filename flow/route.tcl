@@ -104,22 +104,6 @@ set spef [file join $build_dir route.spef]
 extract $spef
 lappend summary {*}[timing_summary routed]
 
-# hold that the extracted wires break is mended on them, and only the touched nets are routed again
-set hold_misses 0
-foreach corner $corners {
-  incr hold_misses [lindex [corner_slack $corner min] 2]
-}
-if {$hold_misses > 0} {
-  global_route -start_incremental
-  repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
-  detailed_placement
-  global_route -end_incremental
-  detailed_route -output_drc $drc_report -bottom_routing_layer M2 -top_routing_layer $top_signal_layer -verbose 1
-  write_db [file join $build_dir route.odb]
-  extract $spef
-  lappend summary {*}[timing_summary mended]
-}
-
 set violations [route_violations $drc_report]
 lappend summary "detailed route: $violations violations" {*}[clock_summary routed]
 if {$violations > 0} {
