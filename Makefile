@@ -126,7 +126,7 @@ check: $(RESULTS)/place.def
 VIEWS = $(RESULTS)/views
 VIEWS_SCRIPT = flow/views.tcl
 VIEW_CORNERS = ss tt ff
-VIEW_FILES = $(addprefix $(VIEWS)/,acm.lef acm.v acm.sdc acm.gds) \
+VIEW_FILES = $(addprefix $(VIEWS)/,acm.lef acm.v acm_func.sdc acm_shift.sdc acm.gds) \
              $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/acm_$(corner).lib $(VIEWS)/acm_$(corner).spef)
 
 views: $(VIEW_FILES)
@@ -135,8 +135,11 @@ $(VIEWS)/acm_%.lib $(VIEWS)/acm_%.spef: $(RESULTS)/final.def $(VIEWS_SCRIPT) $(S
 	mkdir -p $(VIEWS)
 	VIEW_STEP=$* $(call layout,views_$*,$(VIEWS_SCRIPT))
 
-$(VIEWS)/acm.lef $(VIEWS)/acm.v $(VIEWS)/acm.sdc &: $(RESULTS)/final.def $(VIEWS_SCRIPT) $(SDC_ALL)
+$(VIEWS)/acm.lef $(VIEWS)/acm.v $(VIEWS)/acm_func.sdc &: $(RESULTS)/final.def $(VIEWS_SCRIPT) $(SDC_ALL)
 	VIEW_STEP=block $(call layout,views_block,$(VIEWS_SCRIPT))
+
+$(VIEWS)/acm_shift.sdc: $(RESULTS)/final.def $(VIEWS_SCRIPT) $(SDC_ALL)
+	VIEW_STEP=shift $(call layout,views_shift,$(VIEWS_SCRIPT))
 
 $(VIEWS)/acm.gds: $(RESULTS)/final.gds
 	mkdir -p $(VIEWS)

@@ -1018,7 +1018,8 @@ Hand-off
 
 The Makefile builds the views that go to the chip's top level: the GDS, the
 LEF abstract, Liberty models at SS, TT and FF, the signed-off netlist, its
-SPEF and the SDC. The port arcs of the Liberty models do not pass through an
+SPEF, and the SDC of each mode (``acm_func.sdc`` and ``acm_shift.sdc``). The
+Liberty models are timed in the func mode. The port arcs of the Liberty models do not pass through an
 SRAM, so they do not rest on the typical-only SRAM views. The kit's SRAM
 macros have no drawn layout, so they are black boxes in the GDS.
 

@@ -7,7 +7,7 @@ file mkdir $view_dir
 
 # a timing model a session, because with several corners loaded the fast model takes the slow clock-to-output
 set step [string tolower $::env(VIEW_STEP)]
-if {$step eq "block"} {
+if {$step in {block shift}} {
   set corner ss
 } elseif {$step in {ss tt ff}} {
   set corner $step
@@ -23,7 +23,7 @@ set ::clock_tree_built 1
 # the final extraction, whose rules hold one set of values for every corner
 set spef_file [file join $build_dir final.spef]
 read_spef $spef_file
-if {$step ne "block"} {
+if {$step in {ss tt ff}} {
   file copy -force $spef_file [file join $view_dir acm_$corner.spef]
 }
 
@@ -48,7 +48,14 @@ if {$step eq "block"} {
   write_verilog -remove_cells $physical [file join $view_dir acm.v]
 
   read_sdc $sdc_file
-  write_sdc [file join $view_dir acm.sdc]
+  write_sdc [file join $view_dir acm_func.sdc]
+  exit
+}
+
+# the shift mode's constraints, in a session of their own
+if {$step eq "shift"} {
+  read_sdc [file join [file dirname $sdc_file] acm_shift.sdc]
+  write_sdc [file join $view_dir acm_shift.sdc]
   exit
 }
 
