@@ -881,10 +881,10 @@ Repair after routing
 
 Routing ends with the extracted wires of the routed database. The ECO stage
 (``make eco``, ``flow/eco.tcl``) then repairs on the extracted wires of that
-database, extracted with the resistance of the vias, as sign-off extracts
-them. The router's own extraction leaves the vias' resistance out and models
-the wires a little differently, and on the same layout it read hold at FF up
-to 3 ps better than sign-off's extraction (runs/eco-01.rst). Hold is repaired at every
+database, extracted as sign-off extracts them. From the same rules the
+router's own extraction gives the wires about 8% more capacitance, and on the
+same layout it read hold at FF up to 3 ps better and setup at SS 8 ps worse
+than sign-off's extraction (runs/eco-01.rst). Hold is repaired at every
 corner up to a margin of 6 ps wherever it falls short, and setup only where it
 misses. Every existing cell is locked while the new cells are legalized, and
 the repair may neither move cells along late paths nor change the clock tree.

@@ -25,8 +25,8 @@ set clock_trunk_layers M5-$top_signal_layer
 set_routing_layers -signal $route_layers -clock $clock_trunk_layers
 set_global_routing_layer_adjustment $route_layers 0.25
 
-# The repair times the wires as sign-off extracts them, with the resistance of the vias, which the router's own
-# extraction leaves out. That put hold at FF up to 3 ps better than sign-off's on the same layout, so OpenROAD
+# The repair times the wires as sign-off extracts them. From the same rules the router's own extraction gives about
+# 8% more capacitance, which put hold at FF up to 3 ps better than sign-off's on the same layout, so OpenROAD
 # extracts a DEF of the database here.
 proc extract {name} {
   set def [file join $::build_dir $name.def]
