@@ -43,7 +43,7 @@ export FLOW_HOME
 
 .PHONY: all synth floorplan place cts route eco finish gds equivalence bench check clean views pair own-checks check-cases
 .PHONY: clock-check vt-check final-floorplan scan-check unknown-check
-.PHONY: ci check-floorplan check-floorplan-cases picture signoff power-sources
+.PHONY: ci check-floorplan check-floorplan-cases picture signoff power-sources port-slack
 .DELETE_ON_ERROR:
 
 all: place
@@ -243,6 +243,19 @@ power-sources: $(RESULTS)/final.def scripts/power_sources.py
 # everything from a clean checkout to GDS, the hand-off views, the project's own checks and the sign-off run
 signoff: $(RESULTS)/final.gds $(SRAM_POWER_VIEWS) power-sources views pair own-checks check-cases
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/acm
+	$(MAKE) port-slack
+
+# worst slack of each port group in each mode, timed on the sign-off run's own layout, parasitics and libraries
+PORT_SLACK = $(RESULTS)/port_slack
+port_slack = SIGNOFF_DIR=$(BUILD)/signoff/acm PORT_MODE=$(1) PORT_CORNER=$(2) openroad -no_init -no_splash -exit scripts/port_slack.tcl
+
+port-slack:
+	mkdir -p $(PORT_SLACK) $(CASES)
+	for mode in func shift; do for corner in SS FF; do \
+	    $(call port_slack,$$mode,$$corner) > $(PORT_SLACK)/$${mode}_$$corner.log 2>&1 || { tail -20 $(PORT_SLACK)/$${mode}_$$corner.log; exit 1; }; \
+	    grep '^port slack ' $(PORT_SLACK)/$${mode}_$$corner.log; \
+	done; done
+	$(call fails_on,CHECK_CASE=tests/cases/port_slack_load.tcl $(call port_slack,func,SS),port_slack,port slack)
 
 # continuous integration, the test command of the README
 ci:
