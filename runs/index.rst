@@ -108,3 +108,25 @@ this table. A change to rtl/ after the RTL freeze has a record of its own: rtl-0
      - sign-off drc pass
      - 21,154
      - signoff-04.rst
+   * - route-03
+     - b17583f
+     - global route and detailed route, scan chains by location: not kept
+     - 54,360
+     - +13.3
+     - 0
+     - +3.5 (FF)
+     - 3
+     - 0 router
+     - not measured
+     - route-03.rst
+   * - eco-01
+     - 7866673
+     - ECO stage on the routed database of route-02's flow
+     - 54,733
+     - +40.8 (sign-off's extraction)
+     - 0
+     - +6.1 (FF, sign-off's extraction)
+     - 1
+     - 0 router
+     - 21,165
+     - eco-01.rst
