@@ -130,3 +130,25 @@ this table. A change to rtl/ after the RTL freeze has a record of its own: rtl-0
      - 0 router
      - 21,165
      - eco-01.rst
+   * - signoff-05
+     - 7866673
+     - make signoff from a clean clone, with the ECO stage: SIGNOFF PASS
+     - 54,733
+     - +41.6
+     - 0
+     - +6.1 (FF)
+     - 1
+     - sign-off drc pass
+     - 21,165
+     - signoff-05.rst
+   * - signoff-06
+     - 40d05b5
+     - make signoff from a clean clone of release 1.0: SIGNOFF PASS
+     - 54,733
+     - +41.6
+     - 0
+     - +6.1 (FF)
+     - 1
+     - sign-off drc pass
+     - 21,165
+     - signoff-06.rst
