@@ -14,8 +14,9 @@ Titawin-ACM specification.
 
 The figures below come from run signoff-05, a ``make signoff`` from a clean
 clone that built the layout and the views and gave SIGNOFF PASS, and from
-that run's build folder. The release commit was signed off again in a run of
-its own, which the README names. Figures marked *estimate* rest on the kit's
+that run's build folder. Release 1.0 (commit 40d05b5, tag ``v1.0``) was
+signed off again in run signoff-06, a ``make signoff`` from a clean clone of
+the release commit, which gave the same figures. Figures marked *estimate* rest on the kit's
 SRAM views, which are characterized at the typical corner only and derated by
 10% at every corner.
 

@@ -940,6 +940,9 @@ correction each held their own 25 × 16 complex multipliers, and seven lanes
 gave no fewer cells than eight. Sharing one multiplier between the solve and
 the correction brought the block to the figures above. Eight lanes give the
 placed cell count nearest the planned 50,000, so ``LANES`` stays at 8.
+Since the capture was changed to wait for the lanes (runs/rtl-01.rst),
+placement gives 51,395 cells, and the finished layout has 54,733 cells with
+the clock tree, repair and the ECO stage's buffers (runs/signoff-06.rst).
 
 Two-instance comparison
 -----------------------
