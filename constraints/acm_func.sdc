@@ -2,11 +2,8 @@
 create_clock -name core_clk -period 1000 [get_ports core_clk]
 create_clock -name cfg_clk -period 10000 [get_ports cfg_clk]
 
-# scan_en is low in functional operation. A layout step that sets ::scan_enable_free leaves it open, so that the
-# shift paths get their hold repair at speed.
-if {![info exists ::scan_enable_free] || !$::scan_enable_free} {
-    set_case_analysis 0 [get_ports scan_en]
-}
+# scan_en is low in functional operation
+set_case_analysis 0 [get_ports scan_en]
 
 source [file join [file dirname [info script]] acm_common.sdc]
 
