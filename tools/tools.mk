@@ -20,3 +20,6 @@ reference = gatesyn ref --top acm -G LANES=$(LANES) $(addprefix --lib ,$(EQUIV_L
             --findings $(EQUIV_DIR)/inputs/ref_findings.txt -o $(EQUIV_DIR)/inputs/ref.v $(RTL)
 equivalence_job = tclsh tools/eqcheck/job.tcl $(EQUIV_DIR) $(1) $(RESULTS)/synth_stages $(THREADS) $(EQUIV_LIBS)
 equivalence = cd $$(realpath $(EQUIV_DIR)) && eqcheck --config job.yaml
+
+# logic that an edit adds to a placed design, mapped alone with the cells of the main synthesis
+synthesize_logic = gatesyn --no-guess tools/synth_logic.tcl $(1) $(2) $(3) $(4)
