@@ -240,10 +240,12 @@ power-sources: $(RESULTS)/final.def scripts/power_sources.py
 	diff -I '^#' signoff/acm.power.toml $(RESULTS)/acm.power.toml || \
 	    (echo "signoff/acm.power.toml is stale: copy $(RESULTS)/acm.power.toml over it"; exit 1)
 
-# everything from a clean checkout to GDS, the hand-off views, the project's own checks and the sign-off run
+# everything from a clean checkout to GDS, the hand-off views, the project's own checks and the sign-off run, for
+# release 1.0 and then for release 1.1 on its database
 signoff: $(RESULTS)/final.gds $(SRAM_POWER_VIEWS) power-sources views pair own-checks check-cases
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/acm
 	$(MAKE) port-slack
+	$(MAKE) signoff-1.1
 
 # worst slack of each port group in each mode, timed on the sign-off run's own layout, parasitics and libraries
 PORT_SLACK = $(RESULTS)/port_slack
@@ -256,6 +258,8 @@ port-slack:
 	    grep '^port slack ' $(PORT_SLACK)/$${mode}_$$corner.log; \
 	done; done
 	$(call fails_on,CHECK_CASE=tests/cases/port_slack_load.tcl $(call port_slack,func,SS),port_slack,port slack)
+
+include eco/release_1_1/release.mk
 
 # continuous integration, the test command of the README
 ci:
