@@ -249,7 +249,8 @@ signoff: $(RESULTS)/final.gds $(SRAM_POWER_VIEWS) power-sources views pair own-c
 
 # worst slack of each port group in each mode, timed on the sign-off run's own layout, parasitics and libraries
 PORT_SLACK = $(RESULTS)/port_slack
-port_slack = SIGNOFF_DIR=$(BUILD)/signoff/acm PORT_MODE=$(1) PORT_CORNER=$(2) openroad -no_init -no_splash -exit scripts/port_slack.tcl
+SIGNOFF_RUN ?= acm
+port_slack = SIGNOFF_DIR=$(BUILD)/signoff/$(SIGNOFF_RUN) PORT_MODE=$(1) PORT_CORNER=$(2) openroad -no_init -no_splash -exit scripts/port_slack.tcl
 
 port-slack:
 	mkdir -p $(PORT_SLACK) $(CASES)

@@ -74,5 +74,6 @@ release-1.1-cases: $(RELEASE_1_1)/route.odb
 
 signoff-1.1: release-1.1-checks release-1.1-cases
 	signoff run $(RELEASE_1_1_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/acm_1_1
+	$(RELEASE_1_1_MAKE) SIGNOFF_RUN=acm_1_1 port-slack
 
 endif
