@@ -288,3 +288,102 @@ The following cases were worked through the change and held.
    * - Drain of the shared pipeline between a solve and a readout
      - Run extremes, which alternates readouts and solves, and run
        commands, which follows aborted solves and readouts with both.
+
+Review of the release 1.1 change
+--------------------------------
+
+The plan for release 1.1, which adds the sticky clamp flag as a functional
+ECO, was given with the requirements and the specification and Titawin-ACM
+ports and registers as released in 1.0 to a reviewer who had no part in it.
+The reviewer read the RTL only to confirm cases and ran nothing. The review
+found five faults, and the plan was then changed as each row states.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 8 30 27 22
+
+   * - Finding
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R11 ECO script in the release 1.0 rebuild
+     - serious
+     - The frozen ECO stage sources every ``eco/*.tcl`` on the routed
+       database, and make counts those files among its inputs. Once the
+       release 1.1 script lands there, ``make signoff`` rebuilds release 1.0
+       with the 1.1 logic in it, and the equivalence of release 1.0 with the
+       unchanged rtl/ fails. From a clean checkout the start database of the
+       script does not exist yet when the stage runs, or the script is
+       applied twice.
+     - The change lives in a subfolder of ``eco/`` outside that pattern and
+       runs from its own make target in its own build folder, on a copy of
+       the release 1.0 database. The specification (section Repair after
+       routing) was corrected to say so.
+     - ``make signoff`` after the change, whose record check holds release
+       1.0 to its recorded figures, and the release 1.1 build from a clean
+       clone
+   * - R12 No free sites in the final database
+     - serious
+     - The finish stage fills every gap in the rows with decap and filler
+       cells. An edit on the final database has to remove fillers to place
+       its cells, which breaks the rule of the ``[frozen]`` table that
+       placement is kept.
+     - The edit starts from the release 1.0 database after the ECO stage and
+       before fill, and fill and the final checks run again after it.
+     - The frozen check (placement kept) and the placement check of the
+       release 1.1 sign-off run
+   * - R13 Clock check of the ECO stage
+     - serious
+     - The ECO stage fails on any change to the loads or wire of a clock
+       net, so it fails by design on the edit. Each new flop adds a clock
+       pin to a leaf net, and routing that leaf again moves the arrival at
+       every flop on it, where hold at FF is +6.1 ps against the 6 ps margin
+       (run signoff-06).
+     - The ECO stage takes its clock baseline after the functional edit. The
+       edit's own check allows only the named clock pins, on ungated leaf
+       nets of the right clock that feed no SRAM clock chain and no port
+       register. Insertion delay, skew, port register arrival and SRAM leads
+       are measured again.
+     - The edit's check with its failing case (a new flop on a gated leaf or
+       on a leaf of the other clock), and the clock tree check on the
+       release 1.1 layout
+   * - R14 Scan chains mixing clocks
+     - serious
+     - The register block lies inside the strip of core chain 3 as well as
+       near chain 7, so the chain nearest to a new ``cfg_clk`` synchronizer
+       flop can be chain 3. The constraints check no hold between the two
+       clocks in any mode, so sign-off never times that shift path. A new
+       flop between flops of other leaves adds shift paths across leaves,
+       and the chain lengths in the documents change.
+     - The ``cfg_clk`` flops join chain 7 and the ``core_clk`` flops join
+       chains of ``core_clk``, each beside flops of its own leaf, and no
+       synchronizer stage sits at a chain end. The chain lengths in the documents follow, and
+       shift hold at FF is checked after the repair.
+     - The scan shift simulation, and the floorplan and scan check on the
+       release 1.1 layout
+   * - R15 Tables missing from the release 1.1 configuration
+     - moderate
+     - The synchronizer crossings, modes, macros, inserted scan, faults and
+       kept mutants stand in the project's own sign-off configuration, not
+       in the locked limits. A configuration that includes only the limits
+       loses them, the new crossing from ``status_clipped`` is undeclared,
+       and the crossing check fails.
+     - The release 1.1 configuration carries the same tables, and the new
+       crossing joins the synchronizer entries with its reason.
+     - The crossing check of the release 1.1 sign-off run
+
+The following cases were worked through the plan and held. The flag is taken
+from the existing saturation test of the entry round stage, qualified by the
+valid of that stage, and the imaginary part of an autocorrelation, forced to
+zero, gives no false clamp. The readout tests its clamp of Z before the result
+buffer. Aborted solves and readouts drain the entries in flight before busy
+falls, so the bit is set before busy falls. The bit clears only when a solve or
+readout command is taken while the core is idle, and on a core reset. The
+synchronizer stages on ``cfg_clk`` have no reset and keep the bit visible
+through a register port reset. A request held across a core reset is not taken
+in the first cycle after it. The existing bound on paths between the clocks
+covers the new crossing. Runs extremes and commands cover the flag in solves
+and readouts and after aborts, and runs core_reset and cfg_reset cover it
+around each reset. Every run compares the bit with the model on the read that
+follows the first read showing busy low.

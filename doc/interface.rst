@@ -15,6 +15,10 @@ on ``core_clk``.
 The parameter ``LANES`` (default 8, legal 7 to 12) sets the number of
 correlation lanes. It shows only in INFO and in the throughput figure.
 
+This document describes release 1.1. It differs from release 1.0 in two
+register fields only: INFO[31:16] reads 0x0101 where release 1.0 reads 0x0100,
+and STATUS bit 11 (clipped), which release 1.0 reads as 0.
+
 Ports
 -----
 
@@ -197,7 +201,7 @@ Registers
      - INFO
      - RO
      - constant
-     - [7:0] LANES, [31:16] version 0x0100
+     - [7:0] LANES, [31:16] version 0x0101 (release 1.0 reads 0x0100)
    * - 0x01
      - STATUS
      - RO, W1C on [9:8]
@@ -302,19 +306,33 @@ STATUS
    * - 10
      - core_in_reset
      - The core is in reset
+   * - 11
+     - clipped
+     - The current or last solve or readout clamped a value of an entry that
+       it read. Release 1.0 reads 0.
 
-Bits 0 to 7 and bit 10 show the core's state. Bits 4 to 7 are cleared when the
+Bits 0 to 7, 10 and 11 show the core's state. Bits 4 to 7 are cleared when the
 core takes an integrate command and by a core reset, and nothing else clears
-them. While bit 10 is set, bits 0 to 7 read 0, except that the first read
-showing bit 10 set can still show a bit as it was before the reset.
+them. While bit 10 is set, bits 0 to 7 and 11 read 0, except that the first
+read showing bit 10 set can still show a bit as it was before the reset.
 
-Each of bits 0 to 7 and bit 10 reaches ``cfg_clk`` through a separate
+Bit 11 is set when a solve or a readout clamps a value of an entry that it
+reads. In a solve or a readout, S(x) clamps a part of the entry when
+rne(x, SHIFT) lies outside −32,768 to 32,767. In a readout, sat16 also clamps
+ZI or ZQ when its argument lies outside that range (section Number formats).
+An autocorrelation has no imaginary part to clamp, because RQ = 0. Bit 11 is
+cleared when the core takes a solve or readout command and by a core reset.
+An integrate command, an abort and a refused command leave it, so it keeps
+the outcome of the last solve or readout until the core takes the next one.
+
+Each of bits 0 to 7, 10 and 11 reaches ``cfg_clk`` through a separate
 synchronizer. Bits that change in the same core cycle can therefore appear in
 STATUS one ``cfg_clk`` cycle apart, and the operation field can show 1 or 2
-for one read while it changes between 0 and 3. A STATUS read that follows the
-first read showing busy low shows the final value of all bits. The core
-raises busy in the cycle in which it answers a command, so the first STATUS
-read after a COMMAND access that started an operation shows busy high.
+for one read while it changes between 0 and 3. The core sets bit 11 no later
+than the cycle in which busy falls, so a STATUS read that follows the first
+read showing busy low shows the final value of all bits, bit 11 included. The
+core raises busy in the cycle in which it answers a command, so the first
+STATUS read after a COMMAND access that started an operation shows busy high.
 
 Bits 8 and 9 belong to the register port. They are set no later than the
 refused access is acknowledged, and they are cleared by writing 1 and by
@@ -550,6 +568,12 @@ starts three ``cfg_clk`` cycles or more after the abort access was
 acknowledged therefore shows busy low. An abort while idle does nothing and is
 not refused. Only an integration sets aborted.
 
+After an aborted solve or readout, clipped shows whether an entry read before
+the abort was clamped. The entries already read still pass S and, in a
+readout, the correction before busy falls, so their clamps count, and entries
+that were never read do not. The STATUS read that follows the first read
+showing busy low shows this value.
+
 Sky model and gains window
 --------------------------
 
@@ -784,6 +808,20 @@ Requests that meet
    * - STATUS read while core bits change
      - Each bit is read whole. Bits that change together can appear one
        ``cfg_clk`` cycle apart.
+   * - STATUS read during a solve or readout, or as the core takes one
+     - The order is free for clipped, which can read 0 or 1 until the
+       operation has ended. A read that follows the first read showing busy
+       low shows its final value. Release 1.0 reads 0.
+   * - abort of a solve or readout and a clamp of an entry already read
+     - Not free. The clamp counts, and clipped is set before busy falls
+       (section Abort).
+   * - Core reset and a clamp in a solve or readout
+     - The reset clears clipped, and a solve or readout cut by the reset
+       does not set it after the release (section Core reset). Release 1.0
+       reads 0.
+   * - Register port reset and a clamp
+     - The clamp is not lost, and STATUS reads after the release show
+       clipped set (section Register port reset). Release 1.0 reads 0.
    * - SPAN read while a new span arrives
      - Returns the old or the new span, whole.
    * - STATUS write of 1 to bit 8 or 9 and a new refusal
@@ -822,14 +860,15 @@ While ``core_rst_n`` is low and ``cfg_rst_n`` is high:
 * ``res_valid`` falls at once, without waiting for a clock edge, and stays low.
   A readout or solve in flight is lost, and the controller discards the beats
   it has received of it.
-* The core returns to idle and clears STATUS bits 4 to 7. An integration in
-  progress stops and leaves the banks undefined. The banks otherwise, the sums,
-  the sky model and the gains keep their contents.
+* The core returns to idle and clears STATUS bits 4 to 7 and 11. An
+  integration in progress stops and leaves the banks undefined. The banks
+  otherwise, the sums, the sky model and the gains keep their contents.
 * The pass-through keeps forwarding the stream.
 * The register port keeps working. Within three ``cfg_clk`` cycles after
-  ``core_rst_n`` falls, STATUS reads core_in_reset = 1 with bits 0 to 7 at 0
-  (section STATUS). From then on, writes to COMMAND and writes of 1 or 2 to
-  WINDOW_CMD are refused. The other registers are read and written normally.
+  ``core_rst_n`` falls, STATUS reads core_in_reset = 1 with bits 0 to 7 and
+  11 at 0 (section STATUS). From then on, writes to COMMAND and writes of 1
+  or 2 to WINDOW_CMD are refused. The other registers are read and written
+  normally.
   SPAN keeps its value, except that the span of a pass that ended just before
   the reset may or may not reach it, and it is always whole.
 * A COMMAND or WINDOW_CMD access that is waiting for the core when the core
@@ -849,7 +888,8 @@ command. Any other access in the first cycle after ``core_rst_n`` rises works
 normally, and so does any access that starts after a STATUS read has shown
 core_in_reset = 0.
 The first result beat after a core reset belongs to a command taken after
-it.
+it, and clipped stays 0 until a solve or readout taken after the reset
+clamps.
 
 Register port reset
 ~~~~~~~~~~~~~~~~~~~
@@ -865,6 +905,10 @@ While ``cfg_rst_n`` is low and ``core_rst_n`` is high:
 * command_refused and window_refused clear. The configuration and window
   registers and SPAN keep their values. A span transfer cut by the reset
   completes after it.
+* STATUS bits 0 to 7, 10 and 11 follow the core throughout, because their
+  synchronizers have no reset. A clipped bit that the core has set is still
+  read as 1 after the release, and so is one set during the reset. Release
+  1.0 reads bit 11 as 0.
 * The core, the result port, the capture and the pass-through continue
   unharmed.
 

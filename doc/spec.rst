@@ -11,6 +11,11 @@ module ``acm``, and nothing inside it is hardened separately. Its ports,
 registers, commands and number formats are specified in Titawin-ACM ports and
 registers.
 
+This document describes release 1.1, which adds a sticky clamp flag (STATUS
+bit 11) to release 1.0 as a functional ECO on the signed-off layout (sections
+Clamp flag and Repair after routing). Sizes, floorplan, clock tree and scan
+figures are those measured on release 1.0 unless a section says otherwise.
+
 Block structure
 ---------------
 
@@ -488,6 +493,31 @@ R × h_p is at most 2^31 per part, so Y = rne(R × h_p, 14) needs 19 bits and is
 not saturated. Y × conj(h_q) is at most 2^32.5, and after rounding by 14 bits
 it is saturated to 16-bit I and Q. Two corrected entries make one result beat.
 
+Clamp flag
+~~~~~~~~~~
+
+STATUS bit 11 (clipped) records whether a solve or a readout clamped an entry
+(Titawin-ACM ports and registers, section STATUS). It reuses the saturation
+tests that the data path already has. ``acm_entry_round`` tests each part
+against the 16-bit range after the shift and rounding, and the test counts
+only in a cycle in which the round stage holds a valid entry. The imaginary
+part of an autocorrelation is forced to zero before that stage, so it never
+gives a clamp. In the readout, the sat16 test of each part of Z counts only
+when the pair stage holds a valid entry, which is before the result buffer.
+
+The two tests are ORed into the flop ``clipped`` in ``acm_calibrator``. One
+cycle later it sets the sticky flop ``status_clipped`` in
+``acm_core_control``. A solve or readout command taken by the core clears
+``status_clipped``, and so does a core reset. An integrate command leaves it.
+It is bit 7 of the core status word and crosses to ``cfg_clk`` with the other
+status bits (section Clocks and crossings).
+
+A solve or readout ends only once its pipeline has drained, and after that
+the done flag and the busy flop each take a further cycle. An abort drains the
+entries in flight in the same way. Every entry read by the operation has
+therefore passed both tests two cycles or more before busy falls, and
+``status_clipped`` is set no later than the cycle in which busy falls.
+
 Result port
 ~~~~~~~~~~~
 
@@ -511,7 +541,8 @@ calibrator, and routes window requests to the coefficient store after checking
 the refusal rules. Opcodes other than the four commands travel to the core like
 any command and are refused there. An abort that the core takes in the cycle
 in which the running operation ends does nothing, and only an abort of an
-integration sets the aborted flag.
+integration sets the aborted flag. The core control also holds the sticky
+clamp flag ``status_clipped`` (section Clamp flag).
 
 Memories
 --------
@@ -603,9 +634,13 @@ crossings, which run on ``cfg_clk``. All flops are clocked on the rising edge.
        acknowledge is high. The cfg side raises a new request only once the
        synchronized acknowledge is low, and gives up a waiting request as
        refused when it sees the core in reset.
-   * - Status bits 0 to 7, core in reset
+   * - Status bits 0 to 7 and 11, core in reset
      - core to cfg
-     - One ``acm_sync`` per bit.
+     - Two flops without reset for each bit. The core status word goes
+       through an eight-bit ``acm_sync`` (seven bits in release 1.0), whose
+       bit 7 is ``status_clipped``, and core in reset through its own.
+       Having no reset, these flops keep showing the core's state through a
+       register port reset.
    * - Issue span
      - core to cfg
      - Holding register without reset, loaded only while no transfer runs, and
@@ -618,7 +653,7 @@ either side cannot tear a word that the other side is sampling. Passes end at
 least 1,398 cycles apart, and a span transfer takes under 100 core cycles, so
 no span is skipped. Crossing paths are bounded to one ``core_clk`` period
 rather than cut, so that held data settles before the synchronized request can
-sample it.
+sample it. The same bound covers the crossing from ``status_clipped``.
 
 Resets
 ------
@@ -673,6 +708,14 @@ keeping its ends, so that few shift paths cross from one leaf to another and
 need hold buffers. In shift mode both
 clocks run at 100 MHz, and a full load takes 1,814 cycles, or 18.1 us. A short
 simulation shifts a pattern through each chain.
+
+The release 1.1 edit adds two scan flops on each clock. The two ``cfg_clk``
+synchronizer stages join chain 7 side by side, and it grows from 240 to 242
+flops. Of the two ``core_clk`` flops, ``clipped`` joins chain 6 and
+``status_clipped`` joins chain 1, which then hold 1,815 and 1,814 flops, so a
+full load takes 1,815 cycles. Each new flop is stitched between two flops of one leaf net of its own
+clock, and no synchronizer stage sits at a chain end. Shift hold at FF is
+checked after the repair of the edited layout.
 
 Timing
 ------
@@ -896,15 +939,58 @@ those that routing left, on negative setup or hold at any corner, and on any
 change to the driver, loads or wire of a clock net. Its before-and-after
 figures are written to ``reports/eco_summary.txt``.
 
-A later change to the frozen design enters the flow at this stage. A
-metal-only or functional change is written as a Tcl script in ``eco/``, which
-the stage sources on the routed database ahead of its repair. Any RTL or
-testbench change that goes with it is kept as a patch in ``eco/`` and applied
-by make to a copy of rtl/ and tb/. rtl/ and the other stages stay as they were
-frozen, so make still rebuilds the frozen database, and the changed design is
-signed off by a configuration of its own with the same limits, a ``[frozen]``
-table of what may not change, and its own targets. No such change has been
-made, so ``eco/`` does not exist yet.
+The stage sources every ``eco/*.tcl`` on the routed database ahead of its
+repair, and make counts those files among its inputs. A script placed there
+would therefore change the rebuild of the frozen release, so a later change
+to the frozen design is kept in a subfolder of ``eco/``, which that pattern
+does not reach. rtl/, tb/, model/, the flow scripts and the release 1.0
+sign-off configuration stay as they were frozen, so that make still rebuilds
+release 1.0 as it was signed off.
+
+Release 1.1 is the first such change, and ``eco/release_1_1/`` holds it:
+
+* ``source.patch`` changes the RTL, the model and the testbench. Make applies
+  it with ``patch -p1`` to a copy of rtl/, tb/, model/ and design.json in
+  ``build/acm_1_1/tree/``.
+* ``acm_eco_logic.sv`` holds the added logic, written against the outputs of
+  the existing flops. Synthesis maps it to cells for the edit, under the
+  constraints in ``acm_eco_logic.sdc``.
+* ``edit.tcl`` is the layout edit.
+
+The edit runs from its own make target in its own build folder,
+``build/acm_1_1/``, on a copy of the release 1.0 database as this stage left
+it, before fill. The finished database cannot be edited, because fill leaves
+no free site and placement must be kept. The edit places the new cells in free
+sites, moves no existing cell, and routes again only the nets that it touched.
+Each existing net that the added logic reads gets one new load, a buffer of
+the edit placed a quarter of the way from the net's driver, so that the paths
+of release 1.0 on that net keep their timing. The clock pins of the new flops
+go on ungated leaf nets of their own clock that feed no SRAM clock chain and
+no port register. The edit's own check fails if any other clock pin joins or
+leaves a clock net, or if a clock net changes driver, and a failing case in
+tests/cases/ puts a new flop on a gated leaf. The router may move other wires
+aside near the new ones. A clock wire other than the joined leaves may change
+by up to 1 um, which moves its arrival by far less than 0.1 ps, and the edit
+lists each one. A larger change fails.
+
+This stage then runs unchanged on the edited database in ``build/acm_1_1/``.
+Its clock baseline is therefore taken after the edit, and its hold repair to
+the 6 ps margin may again change no clock net. Fill and the final checks,
+GDS, the hand-off views, the two-instance comparison and the project's own
+checks follow on the release 1.1 layout, where insertion delay, skew, port
+register arrival and SRAM leads are measured again. ``make signoff`` builds
+release 1.0 and then release 1.1 on it from a clean checkout, and runs
+sign-off on both.
+
+Release 1.1 is signed off by a configuration of its own
+(``signoff/acm_1_1.toml``). It includes the same locked limits and carries the
+modes, macros, crossings, inserted scan, faults and kept mutants of the
+release 1.0 configuration, with the crossing from
+``u_core_control.status_clipped`` among the synchronizer entries. Its design
+and bench point at the patched copy, and its equivalence reference at the
+synthesis of the patched RTL. Its ``[frozen]`` table starts from the release
+1.0 database after this stage and keeps the ports, pins, pin order, outline
+and placement, and its goals bound the cells added and the nets routed again.
 
 Threshold voltages
 ------------------
@@ -943,6 +1029,9 @@ placed cell count nearest the planned 50,000, so ``LANES`` stays at 8.
 Since the capture was changed to wait for the lanes (runs/rtl-01.rst),
 placement gives 51,395 cells, and the finished layout has 54,733 cells with
 the clock tree, repair and the ECO stage's buffers (runs/signoff-06.rst).
+The release 1.1 edit adds 464 cells (367 of logic, 93 buffers on the nets
+that the logic reads, and 4 flops) and the ECO stage 2 hold buffers, so the
+layout of release 1.1 has 55,199 cells (runs/eco-02.rst).
 
 Two-instance comparison
 -----------------------
@@ -1007,6 +1096,9 @@ read against the model. It has these runs:
      - SHIFT at 0 and 31, saturation of S and of the corrected entries,
        extreme gains and model values
 
+For release 1.1 the bench runs on the patched copy of the RTL, the model and
+the testbench (section Repair after routing).
+
 Sign-off's faults check applies six deliberate patches from ``tests/faults/``
 to a copy of the RTL, each of which removes the fix of one finding of
 Titawin-ACM design review, and the bench must fail with each of them.
@@ -1036,7 +1128,8 @@ the RTL. Coverage runs in CI from the freeze on. A later change to rtl/ needs a
 reason from a sign-off report, a review finding or a failing test, and is
 recorded in runs/ with that reason. One such change has been made: the capture
 waits for the lanes instead of dropping a block (runs/rtl-01.rst, for the review
-finding "Block dropped at seven lanes").
+finding "Block dropped at seven lanes"). Release 1.1 leaves rtl/ unchanged, and
+its RTL change is the patch described in section Repair after routing.
 
 The outline frozen with the RTL stands in the locked limits as a goal on the
 die area, at most 40,150 um² (signoff/acm.limits.toml). The die is 169.3 x
