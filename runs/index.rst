@@ -152,3 +152,25 @@ this table. A change to rtl/ after the RTL freeze has a record of its own: rtl-0
      - sign-off drc pass
      - 21,165
      - signoff-06.rst
+   * - signoff-07
+     - 28a9a05
+     - make signoff from a clean clone after the functional SDC's clean-up: SIGNOFF PASS, record unchanged
+     - 54,733
+     - +41.6
+     - 0
+     - +6.1 (FF)
+     - 1
+     - sign-off drc pass
+     - 21,165
+     - signoff-07.rst
+   * - eco-02
+     - f535084
+     - release 1.1 edit on release 1.0's ECO database, then the ECO stage and finish (third version of the edit)
+     - 55,199
+     - +40.8 (sign-off's extraction)
+     - 0
+     - +6.1 (FF, sign-off's extraction)
+     - not run
+     - 0 router
+     - 21,219
+     - eco-02.rst
