@@ -15,3 +15,19 @@ acm,setup_slack_ns,0.041567
 acm,synth_cells,48052
 acm,timed_endpoints,54670
 acm,wire_length_um,474836
+acm_1_1,bench_lanes,8
+acm_1_1,bench_sample_cycles,257
+acm_1_1,cell_area_um2,9111.58
+acm_1_1,core_area_um2,39271.5
+acm_1_1,die_area_um2,40144.7
+acm_1_1,excepted_endpoints,1744
+acm_1_1,exceptions,8
+acm_1_1,hold_slack_ns,0.006118
+acm_1_1,max_delays_ns,1
+acm_1_1,period_ns,1
+acm_1_1,power_mw,31.4008
+acm_1_1,sample_cycles_over_ideal,0
+acm_1_1,setup_slack_ns,0.041563
+acm_1_1,synth_cells,47933
+acm_1_1,timed_endpoints,54686
+acm_1_1,wire_length_um,483517
