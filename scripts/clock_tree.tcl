@@ -73,6 +73,35 @@ foreach clock {core_clk cfg_clk} {
   }
 }
 
+# Each SRAM's clock leads the registers that drive its inputs, by 20 to 40 ps at every corner as the tree stage
+# planned it, so that it covers most of the macro's hold. The lead is reported, and hold itself is judged by sign-off.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set name [$inst getName]
+  set registers {}
+  foreach pin [get_fanin -to [get_pins -of_objects [get_cells $name] -filter "direction == input"] -startpoints_only] {
+    if {[string match */CLK [get_full_name $pin]]} {
+      lappend registers $pin
+    }
+  }
+  set leads {}
+  foreach corner $corners {
+    set times {}
+    foreach pin $registers {
+      set time [clock_arrival $pin $corner core_clk]
+      if {$time ne ""} {
+        lappend times $time
+      }
+    }
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    lappend leads [format "%s %.1f" $corner [expr {$mean - [clock_arrival [get_pins $name/clk] $corner core_clk]}]]
+  }
+  puts [format "sram     %-44s note  leads %s ps over its %d input registers" $name [join $leads {, }] \
+    [llength $registers]]
+}
+
 if {$misses > 0} {
   puts [format "clock tree: FAIL (%d corners over %.0f ps of insertion or %.0f ps of skew)" \
     $misses $insertion_limit $skew_limit]

@@ -56,7 +56,7 @@ $(RELEASE_1_1)/route.odb $(RELEASE_1_1)/scan_order.txt $(RELEASE_1_1)/start.def 
 	grep '^edit' $(RELEASE_1_1)/edit.log
 
 # repair, fill, GDS, views, the two-instance comparison and the own checks, by the rules above in the new folder
-RELEASE_1_1_MAKE = $(MAKE) RESULTS=$(RELEASE_1_1) RTL="$(RELEASE_1_1_RTL)" \
+RELEASE_1_1_MAKE = $(MAKE) RESULTS=$(RELEASE_1_1) RTL="$(RELEASE_1_1_RTL)" RELEASE_1_1_STEP=1 \
                    -o $(abspath $(RELEASE_1_1))/route.odb -o $(RELEASE_1_1)/route.odb \
                    -o $(RELEASE_1_1)/scan_order.txt -o $(RELEASE_1_1)/synth.v
 
@@ -76,4 +76,7 @@ signoff-1.1: release-1.1-checks release-1.1-cases
 	signoff run $(RELEASE_1_1_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/acm_1_1
 	$(RELEASE_1_1_MAKE) SIGNOFF_RUN=acm_1_1 port-slack
 
+# the rules above would build the 1.1 folder from synthesis, so only the release-1.1 targets may name it
+else ifneq ($(RELEASE_1_1_STEP),1)
+$(error build/acm_1_1 starts from release 1.0's database: use the release-1.1 targets, which set RESULTS themselves)
 endif
