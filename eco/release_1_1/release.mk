@@ -26,7 +26,7 @@ $(RELEASE_1_1_RTL): $(RELEASE_1_1_TREE)/design.json ;
 
 # the twelve testbench runs on the patched copy
 release-1.1-bench: $(RELEASE_1_1_TREE)/design.json
-	$(MAKE) RESULTS=$(RELEASE_1_1) RTL="$(RELEASE_1_1_RTL)" \
+	$(MAKE) RESULTS=$(RELEASE_1_1) RTL="$(RELEASE_1_1_RTL)" RELEASE_1_1_STEP=1 \
 	    BENCH_SOURCES="$(RELEASE_1_1_TREE)/model/acm_model_pkg.sv $(sort $(wildcard tb/models/*.sv)) $(RELEASE_1_1_RTL) $(addprefix $(RELEASE_1_1_TREE)/tb/,acm_pins.sv acm_bench_pkg.sv acm_tb.sv)" \
 	    bench
 
