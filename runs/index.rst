@@ -174,3 +174,14 @@ this table. A change to rtl/ after the RTL freeze has a record of its own: rtl-0
      - 0 router
      - 21,219
      - eco-02.rst
+   * - signoff-08
+     - 9b025be
+     - make signoff from a clean clone of release 1.1: SIGNOFF PASS for release 1.0 and for release 1.1
+     - 55,199
+     - +41.6
+     - 0
+     - +6.1 (FF)
+     - not run
+     - sign-off drc pass
+     - 21,219
+     - signoff-08.rst
