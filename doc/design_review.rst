@@ -320,9 +320,9 @@ found five faults, and the plan was then changed as each row states.
        runs from its own make target in its own build folder, on a copy of
        the release 1.0 database. The specification (section Repair after
        routing) was corrected to say so.
-     - ``make signoff`` after the change, whose record check holds release
-       1.0 to its recorded figures, and the release 1.1 build from a clean
-       clone
+     - Run signoff-08, a ``make signoff`` from a clean clone after the
+       change, whose record check held release 1.0 to its recorded figures
+       and which built release 1.1 on it
    * - R12 No free sites in the final database
      - serious
      - The finish stage fills every gap in the rows with decap and filler
@@ -331,8 +331,8 @@ found five faults, and the plan was then changed as each row states.
        placement is kept.
      - The edit starts from the release 1.0 database after the ECO stage and
        before fill, and fill and the final checks run again after it.
-     - The frozen check (placement kept) and the placement check of the
-       release 1.1 sign-off run
+     - The frozen check (placement kept, 0 changes) and the placement check
+       of the release 1.1 sign-off run (signoff-08)
    * - R13 Clock check of the ECO stage
      - serious
      - The ECO stage fails on any change to the loads or wire of a clock
@@ -345,9 +345,10 @@ found five faults, and the plan was then changed as each row states.
        nets of the right clock that feed no SRAM clock chain and no port
        register. Insertion delay, skew, port register arrival and SRAM leads
        are measured again.
-     - The edit's check with its failing case (a new flop on a gated leaf or
-       on a leaf of the other clock), and the clock tree check on the
-       release 1.1 layout
+     - The edit's check, which also refuses a leaf of the other clock, with
+       its failing case (a new flop on a gated leaf,
+       ``tests/cases/eco_1_1_gated_leaf.tcl``), and the clock tree check on
+       the release 1.1 layout (signoff-08)
    * - R14 Scan chains mixing clocks
      - serious
      - The register block lies inside the strip of core chain 3 as well as
@@ -358,10 +359,10 @@ found five faults, and the plan was then changed as each row states.
        and the chain lengths in the documents change.
      - The ``cfg_clk`` flops join chain 7 and the ``core_clk`` flops join
        chains of ``core_clk``, each beside flops of its own leaf, and no
-       synchronizer stage sits at a chain end. The chain lengths in the documents follow, and
-       shift hold at FF is checked after the repair.
+       synchronizer stage sits at a chain end. The chain lengths in the
+       documents follow, and shift hold at FF is checked after the repair.
      - The scan shift simulation, and the floorplan and scan check on the
-       release 1.1 layout
+       release 1.1 layout (signoff-08)
    * - R15 Tables missing from the release 1.1 configuration
      - moderate
      - The synchronizer crossings, modes, macros, inserted scan, faults and
@@ -371,7 +372,7 @@ found five faults, and the plan was then changed as each row states.
        and the crossing check fails.
      - The release 1.1 configuration carries the same tables, and the new
        crossing joins the synchronizer entries with its reason.
-     - The crossing check of the release 1.1 sign-off run
+     - The crossing check of the release 1.1 sign-off run (signoff-08)
 
 The following cases were worked through the plan and held. The flag is taken
 from the existing saturation test of the entry round stage, qualified by the

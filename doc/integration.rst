@@ -20,6 +20,53 @@ the release commit, which gave the same figures. Figures marked *estimate* rest 
 SRAM views, which are characterized at the typical corner only and derated by
 10% at every corner.
 
+Release 1.1
+-----------
+
+Release 1.1 (commit 9b025be, tag ``v1.1``) is the current release. It adds
+STATUS bit 11 ``clipped``, which tells the host that a solve or a readout
+clamped a value, and INFO reads version 0x0101 (Titawin-ACM ports and
+registers). Nothing else changes at the ports or in the registers, nor the
+throughput or the three-cycle pass-through. The change was made as a
+functional ECO on the layout of release 1.0: 466 cells were added in free
+sites, no cell of release 1.0 was moved, removed or resized, and 675 nets were
+routed again. Run signoff-08, a ``make signoff`` from a clean clone of the
+release commit, gave SIGNOFF PASS for release 1.0 and for release 1.1.
+
+The top must replace these views of release 1.0 with those in
+``build/acm_1_1/views``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - Change in release 1.1
+   * - GDS
+     - The added cells and their wires.
+   * - Netlist
+     - The added cells and four scan flops.
+   * - Liberty (SS, TT, FF)
+     - Written again from the new layout. The register port's input
+       arcs change, because ``reg_addr`` now also feeds the decode of
+       STATUS bit 11 and INFO bit 16.
+   * - SPEF
+     - Extracted again.
+   * - SDC (func and shift)
+     - The same delays and exceptions. Each port budget names, as its
+       reference pin, the register nearest the clock's mean arrival, and that
+       register is another one in release 1.1.
+
+The LEF is unchanged, byte for byte, so the pins, their layers and order, the
+outline and the obstructions are those of release 1.0, and a floorplan of the
+top made for release 1.0 stands. The figures in the sections below are
+release 1.0's from signoff-05 unless a row names signoff-08. Release 1.1
+has the same worst setup and hold slack (+41.6 ps at SS, +6.1 ps at FF),
+clock insertion and skew, IR drop and two-instance comparison as release 1.0,
+a port skew of 13.4 ps against 13.5 ps, and 31.40 mW against 31.38 mW. The
+port slack of each group in release 1.1 is in the second table of section
+Port budgets and modes.
+
 Hand-off views
 --------------
 
@@ -485,8 +532,12 @@ in them, and the memories are not.
      - 240
      - 55.884, 56.268 um
 
+Release 1.1 adds two flops to chain 7 (242 flops), one to chain 1 (1,814)
+and one to chain 6 (1,815), each between two flops of its own clock leaf
+(signoff-08).
+
 In shift mode both clocks run at 100 MHz with ``scan_en`` at 1, and a full
-load takes 1,814 cycles (18.1 us). The chains were stitched again in
+load takes 1,814 cycles (18.1 us), 1,815 in release 1.1. The chains were stitched again in
 clock-leaf order after the clock tree, keeping their ends, and a simulation of
 the final netlist shifted a pattern through all eight (signoff-05). The flow
 writes the order of each chain into the build folder (``scan_order.txt``).
@@ -686,6 +737,78 @@ there.
      - +100.4
      - +49.1
 
+.. list-table:: Worst slack of each port group in release 1.1, ps (signoff-08)
+   :header-rows: 1
+
+   * - Port group
+     - func setup SS
+     - func hold SS
+     - func hold FF
+     - shift setup SS
+     - shift hold SS
+     - shift hold FF
+   * - ``stream_in_*``
+     - +125.4
+     - +56.4
+     - +13.6
+     - +5775.4
+     - +56.4
+     - +13.6
+   * - ``stream_out_*``
+     - +179.6
+     - +83.2
+     - +42.4
+     - +5829.6
+     - +83.2
+     - +42.4
+   * - ``res_ready``
+     - +281.2
+     - +23.5
+     - +6.8
+     - +5731.2
+     - +23.5
+     - +6.8
+   * - ``res_data``, ``res_valid``, ``res_last``
+     - +173.5
+     - +96.6
+     - +46.8
+     - +5623.5
+     - +96.6
+     - +46.8
+   * - ``reg_*`` inputs
+     - +5153.1
+     - +30.9
+     - +11.8
+     - +5153.1
+     - +30.9
+     - +11.8
+   * - ``reg_ack``, ``reg_rdata``
+     - +5675.5
+     - +111.3
+     - +53.5
+     - +5675.5
+     - +111.3
+     - +53.5
+   * - ``scan_in``
+     - +378.6
+     - +33.4
+     - +12.4
+     - +5778.6
+     - +33.4
+     - +12.4
+   * - ``scan_out``
+     - +320.2
+     - +100.8
+     - +48.7
+     - +5720.2
+     - +100.8
+     - +48.7
+
+Release 1.1 moves the ``reg_*`` inputs' setup slack from +5,181.1 to
++5,153.1 ps, because ``reg_addr`` now also feeds the decode of STATUS bit 11
+and INFO bit 16. Every other figure moves by at most 1.5 ps, and the worst
+hold of each group at FF by at most 0.4 ps.
+
 In the two-instance comparison the channel is one ``BUFx4_ASAP7_75t_L`` a bit
 with 300 ps assigned at every corner, because the requirements give its delay
 at SS alone.
@@ -710,11 +833,14 @@ The release signed off, and none of these items is a sign-off failure.
        (estimate).
      - signoff-05
    * - SRAM clock leads at FF
-     - Four SRAM clocks lead their pin registers by less than the planned
-       20 ps at FF: ``u_model`` 19.4 ps, ``u_sums`` 18.4 ps, ``u_bank2``
-       19.2 ps and ``u_bank3`` 15.7 ps, as measured after the tree, which
-       is unchanged since. Hold repair covers the rest (estimate).
-     - route-02
+     - After the tree, with estimated wires, four SRAM clocks led their pin
+       registers by less than the planned 20 ps at FF (``u_model`` 19.4 ps,
+       ``u_sums`` 18.4 ps, ``u_bank2`` 19.2 ps, ``u_bank3`` 15.7 ps). The
+       clock tree check measures them on the final layout with the router's
+       extraction: every SRAM leads by 20.1 to 27.2 ps at FF and 30.1 to
+       51.0 ps at SS, in both releases. Hold repair covers the rest
+       (estimate).
+     - route-02, signoff-08
    * - Typical-only SRAM views
      - Every figure through an SRAM, the clock skew with the macros
        counted, the power and the IR drop are estimates until the SRAMs have
@@ -731,6 +857,22 @@ The release signed off, and none of these items is a sign-off failure.
    * - Antennas
      - Not checked, because the kit has no antenna rules
      - signoff-05
+   * - Release 1.1 edit
+     - The edit maps its own copy of the saturation test from the RTL's
+       expression (367 cells) rather than tapping the unnamed nets of the
+       existing rounding logic, and reads each existing net through a
+       buffer of its own (93 buffers). Its routing moved the wires of five
+       gated clock leaves of the integrator by 0.1 to 0.3 um, which the
+       edit lists and allows up to 1 um.
+     - eco-02
+   * - Release 1.1 bench
+     - The bench checks bit 11 on every STATUS read, but a bit that is set
+       late yet before the read that follows the first busy-low read is
+       caught only where a clamp comes late in the operation. Values that
+       round exactly onto the 16-bit limit are checked in the model, not
+       driven at the RTL, and the first STATUS read after a core reset is
+       exempt, as for bits 0 to 7.
+     - signoff-08
    * - Scan wire
      - Stitching the chains in clock-leaf order added 9.3% of routed wire.
        An order by location within and between leaves cut it by 6.2% but
