@@ -6,6 +6,9 @@ synthesize = gatesyn --no-guess --run-record $(RESULTS)/synth.run.json $(SYNTH_S
 export LAYOUT_HOOKS = $(abspath tools/hooks)
 layout = laypnr -no_init -no_splash -threads $(THREADS) -log $(RESULTS)/$(1).log -exit $(2)
 
+# a step run in another folder than the release's own, such as an edit on a copy of a database: folder, step, script
+layout_in = laypnr -no_init -no_splash -threads $(THREADS) -log $(1)/$(2).log -exit $(3)
+
 # simulation
 simulate = poppy sim --threads 1 --top $(BENCH_TOP) $(BENCH_SOURCES)
 
