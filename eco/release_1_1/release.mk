@@ -47,7 +47,7 @@ $(RELEASE_1_1)/acm_eco_logic.v: $(RELEASE_1_1_DIR)/acm_eco_logic.sv $(RELEASE_1_
 EDIT_INPUTS = $(RELEASE_1_1_DIR)/edit.tcl flow/settings.tcl flow/corners.tcl $(RELEASE_1_1)/acm_eco_logic.v \
               $(RESULTS)/eco.odb $(RESULTS)/scan_order.txt $(SDC_ALL)
 edit_release_1_1 = BUILD_DIR=$(abspath $(1)) START_SCAN_ORDER=$(abspath $(RESULTS)/scan_order.txt) \
-                   laypnr -no_init -no_splash -threads $(THREADS) -log $(1)/edit.log -exit $(RELEASE_1_1_DIR)/edit.tcl
+                   $(call layout_in,$(1),edit,$(RELEASE_1_1_DIR)/edit.tcl)
 
 $(RELEASE_1_1)/route.odb $(RELEASE_1_1)/scan_order.txt $(RELEASE_1_1)/start.def &: $(EDIT_INPUTS)
 	mkdir -p $(RELEASE_1_1)
