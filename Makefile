@@ -43,7 +43,7 @@ export FLOW_HOME
 
 .PHONY: all synth floorplan place cts route eco finish gds equivalence bench check clean views pair own-checks check-cases
 .PHONY: clock-check vt-check final-floorplan scan-check unknown-check
-.PHONY: ci check-floorplan check-floorplan-cases picture signoff power-sources port-slack
+.PHONY: ci check-floorplan check-floorplan-cases picture signoff signoff-1.0 release-signoffs power-sources port-slack
 .DELETE_ON_ERROR:
 
 all: place
@@ -240,12 +240,22 @@ power-sources: $(RESULTS)/final.def scripts/power_sources.py
 	diff -I '^#' signoff/acm.power.toml $(RESULTS)/acm.power.toml || \
 	    (echo "signoff/acm.power.toml is stale: copy $(RESULTS)/acm.power.toml over it"; exit 1)
 
-# everything from a clean checkout to GDS, the hand-off views, the project's own checks and the sign-off run, for
-# release 1.0 and then for release 1.1 on its database
-signoff: $(RESULTS)/final.gds $(SRAM_POWER_VIEWS) power-sources views pair own-checks check-cases
+# Everything from a clean checkout to GDS, the hand-off views, the project's own checks and the sign-off runs of
+# releases 1.0, 1.1 and 1.2. Once release 1.0's ECO database stands, its sign-off runs beside the layouts of the
+# later releases, which are built one after the other, and then beside their two sign-off runs, each run taking
+# SIDE_JOBS checks at a time.
+SIDE_JOBS ?= 5
+
+signoff: $(RESULTS)/eco.odb
+	$(MAKE) -j 2 SIGNOFF_JOBS=$(SIDE_JOBS) signoff-1.0 release-signoffs
+
+signoff-1.0: $(RESULTS)/final.gds $(SRAM_POWER_VIEWS) power-sources views pair own-checks check-cases
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/acm
 	$(MAKE) port-slack
-	$(MAKE) signoff-1.1
+
+release-signoffs:
+	$(MAKE) release-1.1-checks release-1.1-cases release-1.2-checks release-1.2-cases
+	$(MAKE) -j 2 signoff-1.1 signoff-1.2
 
 # worst slack of each port group in each mode, timed on the sign-off run's own layout, parasitics and libraries
 PORT_SLACK = $(RESULTS)/port_slack
@@ -261,6 +271,7 @@ port-slack:
 	$(call fails_on,CHECK_CASE=tests/cases/port_slack_load.tcl $(call port_slack,func,SS),port_slack,port slack)
 
 include eco/release_1_1/release.mk
+include eco/release_1_2/release.mk
 
 # continuous integration, the test command of the README
 ci:

@@ -1,4 +1,5 @@
 source [file join [file dirname [file normalize [info script]]] settings.tcl]
+source [file join $project_dir eco release_1_2 islands.tcl]
 
 if {[info exists ::env(CHECK_DEF)]} {
   set def_file $::env(CHECK_DEF)
@@ -219,13 +220,50 @@ proc scan_loads {net} {
   }
   list $flops $ports
 }
-# only the reset synchronizers, whose flops have an asynchronous reset, stay out of the chains
+# A spare flop is unused while each input is on a tie net of its own island and its output drives nothing. Only
+# such flops and the reset synchronizers, whose flops have an asynchronous reset, stay out of the chains.
+proc unused_spare {inst} {
+  set parsed [spare_island [$inst getName]]
+  if {$parsed eq ""} {
+    return 0
+  }
+  set tie_pattern [format "%s%02d_tie_*" $::spare_prefix [lindex $parsed 0]]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {[$iterm getIoType] ne "INPUT"} {
+      if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        return 0
+      }
+      continue
+    }
+    if {$net eq "NULL"} {
+      return 0
+    }
+    set tied 0
+    foreach driver [$net getITerms] {
+      if {[$driver getIoType] eq "OUTPUT" && [string match $tie_pattern [[$driver getInst] getName]]
+          && [[$driver getInst] getMaster] eq [[ord::get_db] findMaster $::spare_tie_master]} {
+        set tied 1
+      }
+    }
+    if {!$tied} {
+      return 0
+    }
+  }
+  return 1
+}
 set scan_flops {}
 set unscanned 0
+set spare_flops 0
 set stray {}
 foreach inst $cells {
   set master [[$inst getMaster] getName]
-  if {[string match SDFH* $master]} {
+  if {[string match SDFH* $master] && [unused_spare $inst]} {
+    incr spare_flops
+  } elseif {[string match SDFH* $master]} {
     dict set scan_flops [$inst getName] 0
   } elseif {[string match DFFASR* $master]} {
     incr unscanned
@@ -280,7 +318,7 @@ if {[llength $stray] > 0} {
   lappend chain_faults "[llength $stray] flops without scan such as [lindex $stray 0]"
 }
 item chains [expr {[llength $chain_faults] == 0}] \
-  "lengths [join $lengths {, }], domains [join $domains {, }], $unscanned reset synchronizer flops unscanned [join $chain_faults {; }]"
+  "lengths [join $lengths {, }], domains [join $domains {, }], $unscanned reset synchronizer flops and $spare_flops unused spare flops unscanned [join $chain_faults {; }]"
 
 # nothing above the top signal layer but the supply
 set top_level [[$tech findLayer $top_signal_layer] getRoutingLevel]
