@@ -26,7 +26,8 @@ set spare_placement_reach 22.0
 # smallest inverter's output (INVx1, 46.08 fF at every corner).
 set spare_tie_limit_ff 46.08
 
-# spare names: PREFIX, two-digit island number, underscore, type and index, such as spare07_nand2_3 or spare07_tie_0
+# spare names: PREFIX, two-digit island number, underscore, type and index, such as spare07_nand2_3 or spare07_tie_0;
+# a tie's net takes its name and _net, since a netlist may not give a cell and a net one name
 proc spare_island {name} {
   if {[regexp "^${::spare_prefix}(\\d+)_(\[a-z0-9\]+)_(\\d+)\$" $name -> island kind index]} {
     return [list [scan $island %d] $kind $index]

@@ -383,7 +383,7 @@ dict for {island members} $island_members {
   set inputs [lsort -integer -index 1 $inputs]
   set share [expr {int(ceil(double([llength $inputs]) / [llength $ties]))}]
   foreach tie $ties {
-    set net [odb::dbNet_create $block [$tie getName]]
+    set net [odb::dbNet_create $block "[$tie getName]_net"]
     [$tie findITerm L] connect $net
     set taken [lrange $inputs 0 [expr {$share - 1}]]
     set inputs [lrange $inputs $share end]
