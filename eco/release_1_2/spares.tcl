@@ -473,12 +473,15 @@ if {[llength $failures] > 0} {
   exit 1
 }
 
-# route the new nets; every other wire stays unless the router moves it aside
+# route the new nets; every other wire stays unless the router moves it aside, and the supplies only gain pins
 set touched {}
 dict for {name pins} [net_snapshot] {
+  set net [$block findNet $name]
+  if {[$net isSpecial]} {
+    continue
+  }
   if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne $pins} {
     dict set touched $name 1
-    set net [$block findNet $name]
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
@@ -523,8 +526,10 @@ if {$violations > 0} {
   lappend failures "routing: $violations violations after the edit, see reports/route_drc.rpt"
 }
 
-# the chains are release 1.1's
-file copy -force $::env(START_SCAN_ORDER) [file join $build_dir scan_order.txt]
+# the chains are release 1.1's; the copy takes the time of this edit, so that make sees it as new
+set scan_order [file join $build_dir scan_order.txt]
+file copy -force $::env(START_SCAN_ORDER) $scan_order
+file mtime $scan_order [clock seconds]
 
 # the spare list for later metal-only changes
 set fd [open [file join $report_dir spare_list.txt] w]

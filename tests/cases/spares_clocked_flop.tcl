@@ -8,8 +8,10 @@ foreach inst [$block getInsts] {
   }
 }
 set tie_net [[$flop findITerm CLK] getNet]
+$flop setDoNotTouch 0
 $tie_net setDoNotTouch 0
 [$flop findITerm CLK] disconnect
-$tie_net setDoNotTouch 1
 [$flop findITerm CLK] connect $leaf
+$tie_net setDoNotTouch 1
+$flop setDoNotTouch 1
 puts "case: [$flop getName] clocked from [$leaf getName]"
