@@ -388,3 +388,80 @@ covers the new crossing. Runs extremes and commands cover the flag in solves
 and readouts and after aborts, and runs core_reset and cfg_reset cover it
 around each reset. Every run compares the bit with the model on the read that
 follows the first read showing busy low.
+
+Review of the release 1.2 change
+--------------------------------
+
+The plan for release 1.2, which adds spare-cell islands to the layout of
+release 1.1 and changes no function, was given with the requirements and the
+released project to a reviewer who had no part in it. The reviewer read the
+sign-off command's notes and the project's scripts and ran nothing. The review
+found four faults, and the plan was then changed as each row states.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 8 30 27 22
+
+   * - Finding
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R16 Frozen clock tree and the spare flops
+     - serious
+     - The release 1.2 configuration keeps the clock tree of release 1.1's
+       database. That item counts every added flop as a sink, whatever
+       drives its clock pin, so the spare flops, whose clock pins are tied
+       low, show as added sinks and the sign-off run fails although no clock
+       net changed.
+     - ``[frozen]`` names the spares' prefix under ``except``, with the
+       reason that their clock pins are tied low, and keeps the clock tree
+       for every other cell.
+     - The frozen check of the release 1.2 sign-off run (signoff-09), and
+       the edit's own check that no clock net gained or lost a load, with
+       its failing case (``tests/cases/spares_clocked_flop.tcl``)
+   * - R17 Spares judged by name
+     - moderate
+     - A later metal-only change hangs a spare flop's clock pin on a leaf and
+       drives its D pin but leaves it out of the chains. A scan check that
+       exempts spares by name passes, so a working flop is outside every
+       chain.
+     - A spare is unused while every input is on a tie net of its own island
+       and its outputs drive nothing. The scan check exempts unused spare
+       flops only, and a clocked spare flop outside the chains fails it as
+       any other flop would. The spare check counts and ties the unused
+       spares and binds the reach in release 1.2; a later change lists the
+       used spares and reports each type's reach over the rest.
+     - The spare check and the floorplan and scan check on the release 1.2
+       layout, with failing cases (``spares_flop_unchained.tcl``,
+       ``spares_floating_input.tcl``, ``spares_region_empty.tcl``) run by
+       ``make release-1.2-cases``
+   * - R18 Goals undercounting the edit
+     - moderate
+     - An island holds 22 spares and two tie cells, so 40 islands add about
+       960 cells before the ECO stage's repair. Sign-off's count of nets
+       routed again also takes in the neighbours that the router moves (675
+       counted against 590 routed in release 1.1).
+     - The cell goal is set from the cells of the edit plus the repair, and
+       the net goal from a measured trial of the edit with margin, each with
+       its estimate beside it in the configuration.
+     - The goals of the release 1.2 sign-off run (signoff-09)
+   * - R19 No usable spare flop type
+     - moderate
+     - The flow bars ``SDF*`` and the xp and x1p sizes. Read literally, the
+       only flop left is the reset synchronizers' ``DFFASRHQNx1``, which has
+       no scan input, so a spare of that type could never join a chain.
+     - The spare flop is the design's own scan flop, ``SDFHx1_ASAP7_75t_L``,
+       placed by the edit as the scan swap places it, and the combinational
+       spares are of x1 size or larger. The spare check checks the flop type.
+     - The spare check on the release 1.2 layout (signoff-09)
+
+The following cases were worked through the plan and held. An island takes
+about 11 um of row (3 um²), and the free sites at release 1.1's utilization
+hold the islands. A lattice of islands about 25 um apart covers the rows (the
+layout needed 52 islands to hold every cell within 25 um, see the
+specification, section Spare cells). Tap cells and the 14 um rule keep islands
+out of the macros' halos and of rows without taps. Sign-off skips registers
+whose clock pin is tied when it looks for unclocked registers and crossings.
+The new folder under ``eco/`` stays outside the ECO stage's pattern, so the
+release 1.0 and 1.1 rebuilds are unchanged, and the LEF stays the same.

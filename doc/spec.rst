@@ -992,6 +992,132 @@ synthesis of the patched RTL. Its ``[frozen]`` table starts from the release
 1.0 database after this stage and keeps the ports, pins, pin order, outline
 and placement, and its goals bound the cells added and the nets routed again.
 
+Spare cells
+-----------
+
+The block is placed 16 times on the chip, so a fix after its base layers are
+made should need new metal masks only. From release 1.2 the layout holds spare
+gates for such a fix, in islands over every standard-cell region. Each island
+holds 22 spares and two tie cells:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Cell
+     - Count
+     - Use in a patch
+   * - ``NAND2x1_ASAP7_75t_L``
+     - 4
+     - gating, inversion with one input tied
+   * - ``NOR2x1_ASAP7_75t_L``
+     - 4
+     - gating, inversion with one input tied
+   * - ``INVx1_ASAP7_75t_L``
+     - 2
+     - inversion
+   * - ``AOI22x1_ASAP7_75t_L``
+     - 2
+     - and-or with inversion
+   * - ``OAI22x1_ASAP7_75t_L``
+     - 2
+     - or-and with inversion
+   * - ``XOR2x1_ASAP7_75t_L``
+     - 1
+     - parity, comparison
+   * - ``XNOR2x1_ASAP7_75t_L``
+     - 1
+     - comparison
+   * - ``AO22x1_ASAP7_75t_L``
+     - 2
+     - 2:1 multiplexer with an inverter on the select
+   * - ``BUFx2_ASAP7_75t_L``
+     - 2
+     - buffering, delay
+   * - ``SDFHx1_ASAP7_75t_L``
+     - 2
+     - a register, of the design's own scan flop type
+   * - ``TIELOx1_ASAP7_75t_L``
+     - 2
+     - ties every spare input low
+
+The gates are of x1 size or larger, since the flow bars the xp and x1p sizes,
+and of the base threshold. An island takes about 11 um of row (3 um²).
+
+A patch path runs from the existing logic out to an island, through its spare
+gates, and back. At 1.0 GHz such a patch of two spare gates should cost no
+more than a tenth of the cycle at SS. With a local load of 2.9 fF a NAND2x1
+switches in about 28 ps at SS (20 ps input slew), and each further fF adds
+about 5.1 ps. A wire adds 0.173 fF and 32 ohm per um at the kit's estimate,
+so a 25 um leg adds 4.3 fF, about 22 ps at its x1 driver, and under 2 ps of
+its own RC delay. Two legs of 25 um and two gates then come to about 100 ps.
+Every placed cell must therefore have an unused spare of each type within
+25 um, measured Manhattan from cell centre to cell centre. The edit places
+island centres 3 um inside that reach, to leave room for the spread of an
+island's cells, on a chequered lattice whose diamonds tile the regions, then
+adds centres where cells are still out of reach and keeps at least one in
+each region: the four macro channels, the strips beside the gains macro, the
+corridor outside its capture and forward fences, and the middle column north
+and south of them. That takes 52 islands, more than the 40 that a plain
+25 um grid would suggest, because the 20 um channels and the edges of the
+regions waste much of each island's reach. The 52 islands add 1,248 cells
+(1,144 spares and 104 ties).
+
+Every spare input, the flops' D, SI, SE and CLK pins included, is on one of
+its island's two tie nets, 28 pins to each. The kit gives the tie cell no
+capacitance limit, so each tie is held to that of the smallest inverter,
+46.08 fF, and carries about 28 fF of pins and wire. No spare output is
+connected. The spare flops are therefore on no clock net and in no scan
+chain, and the clock tree, the chains and their lengths stay as they were.
+Spares and ties are named ``spareNN_TYPE_K`` (island NN, such as
+``spare07_nand2_3`` or ``spare07_tie_0``), and a tie's net takes the tie's
+name with ``_net`` added, since a Verilog netlist may not give a cell and a
+net one name. Spares, ties and tie nets are marked do-not-touch in the
+database, so that no later repair sizes, buffers or removes them. The list of
+all spares with their places is in doc/spares_1_2.txt.
+
+A spare is unused while every input is on a tie net of its own island and no
+output drives anything. The spare check (``scripts/spare_check.tcl``) judges
+spares by that state and not by name alone. It counts the types in each island
+and checks the flop type, the ties and their loads, the reach of each type
+from every placed cell to the nearest unused spare, and that each region holds
+an island. The reach binds in release 1.2, where nothing is used yet. A later
+change lists the spares that it used and reports the reach of each type over
+those left. The floorplan and scan check exempts unused spare flops from the
+chains, and any other flop outside them fails it.
+
+A metal-only change that uses spares disconnects their inputs from the tie
+nets and wires them to the patch, which changes only the metal and via
+layers. A spare flop used as a register takes its clock pin off the tie and
+onto a nearby ungated leaf of its clock, free of SRAM clock chains and port
+registers, and is stitched into a chain of that clock between two flops of the
+same leaf, never at a chain end, as the release 1.1 edit did. The clock and
+chain checks then count it like any other flop.
+
+Release 1.2 adds the islands as an edit on the layout of release 1.1, in
+``eco/release_1_2/`` (``islands.tcl`` for the mix, names, reach and regions,
+``spares.tcl`` for the edit). ``make release-1.2-layout`` runs the edit in
+``build/acm_1_2/`` on a copy of release 1.1's database after its ECO stage,
+before fill. It places the islands in free sites with every existing cell
+locked, connects the ties, routes only the 104 new tie nets, and fails if any
+existing cell moved, if a spare stands in a fence, if a clock net gains or
+loses a load or changes driver, if a clock wire moves by more than 1 um, or on
+a router violation. A failing case puts a spare flop's clock pin on a leaf. The
+ECO stage then runs unchanged on the edited database, followed by fill, the
+final checks, GDS, the hand-off views, the two-instance comparison, the spare
+check and the project's own checks. The RTL, model and testbench are release
+1.1's patched copy, so the function, INFO (0x0101), the ports, pins, outline
+and LEF stay as in release 1.1.
+
+Release 1.2 is signed off by ``signoff/acm_1_2.toml``, which carries the
+tables of the release 1.1 configuration and points its design, bench and
+equivalence reference at release 1.1's patched sources. Its ``[frozen]``
+table starts from release 1.1's database after the ECO stage and keeps the
+ports, pins, pin order, outline, placement and clock tree. The clock tree
+item counts every added flop as a sink, whatever drives its clock pin, so the
+spares' prefix stands under ``except`` with that reason. Its goals bound the
+cells added and the nets routed again, each with its estimate in the file.
+
 Threshold voltages
 ------------------
 
