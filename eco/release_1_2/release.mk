@@ -11,7 +11,8 @@ $(error build/acm_1_2 starts from release 1.1's database: use the release-1.2 ta
 endif
 else ifneq ($(RESULTS),$(RELEASE_1_1))
 
-.PHONY: release-1.1-eco release-1.2-edit release-1.2-layout release-1.2-checks release-1.2-cases signoff-1.2 spare-check
+.PHONY: release-1.1-eco release-1.2-edit release-1.2-layout release-1.2-checks release-1.2-cases signoff-1.2 spare-check \
+        spare-picture
 
 # release 1.1 after its ECO stage, the start of the edit
 release-1.1-eco: $(RELEASE_1_1)/route.odb
@@ -49,6 +50,11 @@ spare-check: release-1.2-layout
 	$(call spare_check,$(RELEASE_1_2)/final.def) > $(RELEASE_1_2)/spare_check.log 2>&1 \
 	    || (grep -E ' (pass|FAIL) |spare check|Error' $(RELEASE_1_2)/spare_check.log; exit 1)
 	grep -E ' (pass|FAIL) |spare check' $(RELEASE_1_2)/spare_check.log
+
+# the islands over the final layout, for the README
+spare-picture: release-1.2-layout
+	python3 scripts/spare_picture.py $(RELEASE_1_2)/final.def $(RELEASE_1_2)/spares.svg
+	magick $(RELEASE_1_2)/spares.svg -resize 420x -colors 16 -strip $(RELEASE_1_2)/spares.png
 
 release-1.2-checks: release-1.2-layout spare-check
 	$(RELEASE_1_2_MAKE) power-sources own-checks
