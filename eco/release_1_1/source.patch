@@ -494,7 +494,7 @@ index e0b25e8..cc7837f 100644
  
    // accumulate
 diff --git a/tb/acm_bench_pkg.sv b/tb/acm_bench_pkg.sv
-index b2be9de..93e78bf 100644
+index b2be9de..42cbb5c 100644
 --- a/tb/acm_bench_pkg.sv
 +++ b/tb/acm_bench_pkg.sv
 @@ -37,6 +37,12 @@ package acm_bench_pkg;
@@ -536,7 +536,7 @@ index b2be9de..93e78bf 100644
        end
        if (capture && fixed_enable) begin
          position = index % BLOCK_SAMPLES;
-@@ -644,11 +663,79 @@ package acm_bench_pkg;
+@@ -644,11 +663,82 @@ package acm_bench_pkg;
  
      // status and commands
  
@@ -545,12 +545,15 @@ index b2be9de..93e78bf 100644
 +    bit clip_exact = 1'b1;
 +    bit clip_final = 1'b0;
 +    realtime clip_reset_time = 0.0;
++    string clip_case = "";
 +
 +    function automatic void check_clipped(bit [31:0] status, realtime started);
++      string where;
++      where = (clip_case == "") ? "" : {" in the ", clip_case};
 +      case (clip_mode)
 +        CLIP_RISING: begin
 +          if (status[CLIPPED] && !clip_value) begin
-+            fail($sformatf("STATUS %h shows clipped, but no entry read so far clamps", status));
++            fail($sformatf("STATUS %h shows clipped, but no entry read so far clamps%s", status, where));
 +          end
 +          if (status[CLIPPED]) begin
 +            clip_mode = CLIP_HELD;
@@ -568,7 +571,7 @@ index b2be9de..93e78bf 100644
 +        end
 +        default: begin
 +          if (status[CLIPPED] !== clip_value) begin
-+            fail($sformatf("STATUS %h: clipped expected %b", status, clip_value));
++            fail($sformatf("STATUS %h: clipped expected %b%s", status, clip_value, where));
 +          end
 +        end
 +      endcase
@@ -617,7 +620,22 @@ index b2be9de..93e78bf 100644
      endtask
  
      task automatic check_status(bit [31:0] status, bit [31:0] mask, bit [31:0] value, string what);
-@@ -805,10 +892,22 @@ package acm_bench_pkg;
+@@ -657,12 +747,12 @@ package acm_bench_pkg;
+       end
+     endtask
+ 
+-    task automatic wait_idle(int limit, string what, output bit [31:0] status);
++    task automatic wait_idle(int limit, string what, output bit [31:0] status, input int gap = 4);
+       int polls;
+       polls = 0;
+       read_status(status);
+       while (status[BUSY] && errors == 0) begin
+-        repeat (4) @(negedge pins.cfg_clk);
++        repeat (gap) @(negedge pins.cfg_clk);
+         read_status(status);
+         polls++;
+         if (polls > limit) begin
+@@ -805,10 +895,22 @@ package acm_bench_pkg;
        return {random32(), random32(), random32(), random32()};
      endfunction
  
@@ -641,7 +659,7 @@ index b2be9de..93e78bf 100644
        end
        expect_register(ADDR_WINDOW_ADDR, 32'hffffffff, 32'h100, "WINDOW_ADDR after gains load");
        read_status(status);
-@@ -905,6 +1004,7 @@ package acm_bench_pkg;
+@@ -905,6 +1007,7 @@ package acm_bench_pkg;
        end
        model.sums_beats();
        arm_result("sums", banks_known);
@@ -649,7 +667,7 @@ index b2be9de..93e78bf 100644
        issue_command(OP_SOLVE, 1'b0, "solve", status);
        check_status(status, 32'h7, 32'h5, "solve taken");
      endtask
-@@ -913,6 +1013,7 @@ package acm_bench_pkg;
+@@ -913,15 +1016,17 @@ package acm_bench_pkg;
        bit [31:0] status;
        model.readout_beats(shadow[ADDR_STRIP], shadow[ADDR_SHIFT]);
        arm_result("readout", banks_known);
@@ -657,15 +675,19 @@ index b2be9de..93e78bf 100644
        issue_command(OP_READOUT, 1'b0, "readout", status);
        check_status(status, 32'h7, 32'h7, "readout taken");
      endtask
-@@ -922,6 +1023,7 @@ package acm_bench_pkg;
-       wait_idle(2000, what, status);
+ 
+-    task automatic end_output(string what);
++    task automatic end_output(string what, int gap = 4);
+       bit [31:0] status;
+-      wait_idle(2000, what, status);
++      wait_idle(2000, what, status, gap);
        check_status(status, 32'h7, 32'h0, {what, " done"});
        end_result(what);
 +      settle_clipped(clip_exact, clip_final);
      endtask
  
      task automatic run_solve();
-@@ -940,6 +1042,7 @@ package acm_bench_pkg;
+@@ -940,6 +1045,7 @@ package acm_bench_pkg;
        @(posedge pins.core_clk);
        #(core_period_ns() / 4.0);
        pins.core_rst_n = 1'b0;
@@ -673,7 +695,7 @@ index b2be9de..93e78bf 100644
        #(0.01);
        if (pins.res_valid !== 1'b0) begin
          fail("res_valid did not fall at once with core_rst_n");
-@@ -1022,6 +1125,7 @@ package acm_bench_pkg;
+@@ -1022,6 +1128,7 @@ package acm_bench_pkg;
        #(0.1);
        pins.core_rst_n = 1'b0;
        pins.cfg_rst_n = 1'b0;
@@ -681,7 +703,7 @@ index b2be9de..93e78bf 100644
        repeat (4) @(negedge pins.cfg_clk);
        core_checks = 1'b1;
        cfg_checks = 1'b1;
-@@ -1050,6 +1154,9 @@ package acm_bench_pkg;
+@@ -1050,6 +1157,9 @@ package acm_bench_pkg;
        bit seen [int];
        sample_t block [BLOCK_SAMPLES];
        acm_model probe;
@@ -691,7 +713,7 @@ index b2be9de..93e78bf 100644
        if (round_even(5, 1) != 2 || round_even(7, 1) != 4 || round_even(-5, 1) != -2 || round_even(-7, 1) != -4
            || round_even(6, 2) != 2 || round_even(10, 2) != 2 || round_even(-6, 2) != -2 || round_even(-10, 2) != -2
            || round_even(11, 2) != 3 || round_even(-11, 2) != -3 || round_even(-9, 0) != -9) begin
-@@ -1061,6 +1168,11 @@ package acm_bench_pkg;
+@@ -1061,6 +1171,11 @@ package acm_bench_pkg;
            || shift_round_saturate(1073741824, 31) != 0 || shift_round_saturate(-2147483648, 31) != -1) begin
          fail("model: shift, round and saturate");
        end
@@ -703,7 +725,7 @@ index b2be9de..93e78bf 100644
        if (span_cycles(8) != 2056 || span_cycles(7) != 2352 || span_cycles(12) != 1376) begin
          fail("model: span");
        end
-@@ -1101,6 +1213,20 @@ package acm_bench_pkg;
+@@ -1101,6 +1216,20 @@ package acm_bench_pkg;
        if (probe.corrected_entry(1, 1, 0) != {16'h0, 16'd13} || probe.corrected_entry(1, 0, 8) != {16'hffe4, 16'hfff6}) begin
          fail("model: correction with unit gains");
        end
@@ -724,7 +746,182 @@ index b2be9de..93e78bf 100644
        probe.sky_model[0] = {48'h0, 8'h01, 8'h01, 56'h0, 8'h02};
        probe.solve_sums(1, 0);
        if (probe.sums[8][0] != 14 || probe.sums[8][1] != -18 || probe.sums[8][2] != 6 || probe.sums[9][0] != -38
-@@ -1395,9 +1521,18 @@ package acm_bench_pkg;
+@@ -1360,6 +1489,174 @@ package acm_bench_pkg;
+       end
+     endtask
+ 
++    // clamp edges
++
++    int edge_band = 0;
++    int edge_strip = 1;
++
++    function automatic int entry_of(int strip, int row, int column);
++      int pair_row;
++      int pair_column;
++      for (int e = 0; e < ENTRIES; e++) begin
++        entry_pair(strip, e, pair_row, pair_column);
++        if (pair_row == row && pair_column == column) begin
++          return e;
++        end
++      end
++      return -1;
++    endfunction
++
++    // The next single-block capture is zero but for the row and column elements, and the cross entry holds
++    // target in one part. For the targets placed here, the row's autocorrelation stays well inside 16 bits after
++    // the shift. The column must lie outside both groups of the strip, so that its autocorrelation is never read.
++    function automatic void place_entry(int row, int column, int target, bit imaginary);
++      int remainder;
++      int multiple;
++      int step;
++      int row_value [BLOCK_SAMPLES];
++      int column_value [BLOCK_SAMPLES];
++      remainder = target % 127;
++      if (remainder > 63) begin
++        remainder -= 127;
++      end else if (remainder < -63) begin
++        remainder += 127;
++      end
++      multiple = (target - remainder) / 127;
++      step = multiple / 6;
++      for (int t = 0; t < 6; t++) begin
++        row_value[t] = step;
++        column_value[t] = 127;
++      end
++      row_value[6] = multiple - 6 * step;
++      column_value[6] = 127;
++      row_value[7] = remainder;
++      column_value[7] = 1;
++
++      fixed_enable = 1'b1;
++      for (int t = 0; t < BLOCK_SAMPLES; t++) begin
++        fixed_from[t] = 0;
++        fixed_table[t] = '0;
++        fixed_table[t][16*row +: 16] = {8'h00, 8'(row_value[t])};
++        fixed_table[t][16*column +: 16] = imaginary ? {8'(-column_value[t]), 8'h00} : {8'h00, 8'(column_value[t])};
++      end
++    endfunction
++
++    task automatic set_inverse_gain(int element, bit [31:0] inverse);
++      window_write(1'b1, element, {64'h0, inverse, model.gains[element][31:0]});
++    endtask
++
++    task automatic integrate_edge(int row, int column, int target, bit imaginary, int shift, int landing, bit clamps,
++                                  output int entry);
++      int word;
++      int position;
++      bit auto_entry;
++      string part;
++      place_entry(row, column, target, imaginary);
++      set_inverse_gain(row, 32'h0000_4000);
++      set_inverse_gain(column, 32'h0000_4000);
++      begin_integration(edge_band, edge_strip, 0);
++      end_integration(1'b0, 1'b0);
++      fixed_enable = 1'b0;
++
++      entry = entry_of(edge_strip, row, column);
++      entry_slot(entry, word, position, auto_entry);
++      part = "real";
++      if (imaginary) begin
++        part = "imaginary";
++      end
++      require_case(entry >= 0 && !auto_entry && model.field(word, 2 * position + int'(imaginary)) == target
++                   && model.field(word, 2 * position + int'(!imaginary)) == 0,
++                   $sformatf("entry (%0d, %0d) integrated to %0d in its %s part", row, column, target, part));
++      require_case(round_even(target, shift) == landing && shift_clamps(target, shift) == clamps,
++                   $sformatf("rne(%0d, %0d) = %0d, clamp %b", target, shift, landing, clamps));
++      set_register(ADDR_SHIFT, shift);
++    endtask
++
++    // STATUS is polled back to back, so that the read after the first one showing busy low comes soon after
++    // busy falls and a clamp that lands late is seen
++    task automatic edge_operation(bit readout, int entry, bit clamps, string what);
++      int clamping [$];
++      bit shift_clamp;
++      bit limit_clamp;
++      if (readout) begin
++        clip_case = {"readout ", what};
++        begin_readout();
++      end else begin
++        clip_case = {"solve ", what};
++        begin_solve();
++      end
++      end_output(clip_case, 0);
++
++      // the model must agree that the placed entry alone decides the clamp
++      for (int e = 0; e < ENTRIES; e++) begin
++        void'(model.correct_entry(edge_strip, shadow[ADDR_SHIFT], e, shift_clamp, limit_clamp));
++        if (shift_clamp || (readout && limit_clamp)) begin
++          clamping.push_back(e);
++        end
++      end
++      require_case(model.clipped() == clamps && clamping.size() == int'(clamps) && (!clamps || clamping[0] == entry),
++                   $sformatf("%s, clipped %b from entry %0d alone", clip_case, clamps, entry));
++      clip_case = "";
++    endtask
++
++    task automatic edge_pair(int entry, bit clamps, string what);
++      edge_operation(1'b0, entry, clamps, what);
++      edge_operation(1'b1, entry, clamps, what);
++    endtask
++
++    // readout of the last entry at 24,576 and SHIFT 0, with the column's inverse gain changed
++    task automatic edge_limit(int entry, int column, bit [31:0] inverse, bit [31:0] corrected, bit clamps, string what);
++      bit shift_clamp;
++      bit limit_clamp;
++      set_inverse_gain(column, inverse);
++      require_case(model.correct_entry(edge_strip, 0, entry, shift_clamp, limit_clamp) == corrected && !shift_clamp
++                   && limit_clamp == clamps, $sformatf("%s gives ZQ, ZI %h by sat16 alone", what, corrected));
++      edge_operation(1'b1, entry, clamps, what);
++    endtask
++
++    task automatic clamp_edges(int band);
++      int group_a;
++      int group_b;
++      int entry;
++      int row;
++      int column;
++      int targets [7] = '{32767, -32768, 32768, -32769, 65535, -65537, 65533};
++      int shifts [7] = '{0, 0, 0, 0, 1, 1, 1};
++      int landings [7] = '{32767, -32768, 32768, -32769, 32768, -32768, 32766};
++      bit clamps [7] = '{0, 0, 1, 1, 1, 0, 0};
++      bit imaginary [7] = '{0, 0, 1, 1, 0, 1, 0};
++      edge_band = band;
++      edge_strip = random_range(1, 15);
++      group_a = 8 * edge_strip;
++      group_b = 8 * (31 - edge_strip);
++      ready_mode = 1;
++      ready_low_percent = 10;
++
++      // S() at its limits, and at SHIFT 1 on ties that round to even
++      foreach (targets[i]) begin
++        row = ((i % 2) ? group_b : group_a) + i;
++        column = random_range(group_b + 8, 255);
++        integrate_edge(row, column, targets[i], imaginary[i], shifts[i], landings[i], clamps[i], entry);
++        edge_pair(entry, clamps[i], $sformatf("of entry part %0d at SHIFT %0d", targets[i], shifts[i]));
++      end
++
++      // the last entry read clamps alone, with res_ready high so that its clamp comes just before busy falls
++      ready_mode = 0;
++      integrate_edge(group_b + 7, 255, 32768, 1'b0, 0, 32768, 1'b1, entry);
++      require_case(entry == ENTRIES - 1, "placed entry read last");
++      edge_pair(entry, 1'b1, "with the last entry at 32768");
++      integrate_edge(group_b + 7, 255, 24576, 1'b0, 0, 24576, 1'b0, entry);
++      edge_pair(entry, 1'b0, "with the last entry at 24576");
++
++      // sat16 of the last entry alone, where 24,576 * 21,845 / 2^14 is the tie 32,767.5
++      require_case(round_even(64'sd24576 * 21845, 14) == 32768 && round_even(-64'sd24576 * 21845, 14) == -32768
++                   && round_even(-64'sd24576 * 21846, 14) == -32769, "rne of the corrected last entry");
++      edge_limit(entry, 255, 32'h0000_5555, 32'h0000_7fff, 1'b1, "with ZI of the last entry at 32768");
++      edge_limit(entry, 255, 32'h5555_0000, 32'h8000_0000, 1'b0, "with ZQ of the last entry at -32768");
++      edge_limit(entry, 255, 32'h5556_0000, 32'h8000_0000, 1'b1, "with ZQ of the last entry at -32769");
++      set_inverse_gain(255, 32'h0000_4000);
++    endtask
++
+     task automatic test_extremes();
+       int band;
+       int strip;
+@@ -1395,13 +1692,26 @@ package acm_bench_pkg;
        run_readout();
        check_directed(strip);
        run_solve();
@@ -744,7 +941,15 @@ index b2be9de..93e78bf 100644
        set_register(ADDR_SHIFT, 18);
        run_readout();
        set_register(ADDR_SHIFT, 1);
-@@ -1444,6 +1579,13 @@ package acm_bench_pkg;
+       run_readout();
++
++      directed.delete();
++      directed_gain.delete();
++      clamp_edges(band);
+     endtask
+ 
+     // waits until the output has started, so that an abort meets beats already read
+@@ -1444,6 +1754,13 @@ package acm_bench_pkg;
        if (beats_seen - beats_before > ABORT_BEATS) begin
          fail($sformatf("%s: %0d beats left after the abort", what, beats_seen - beats_before));
        end
@@ -758,7 +963,7 @@ index b2be9de..93e78bf 100644
        disarm_result();
      endtask
  
-@@ -1457,9 +1599,9 @@ package acm_bench_pkg;
+@@ -1457,9 +1774,9 @@ package acm_bench_pkg;
        int strip;
  
        // read-only and unlisted registers
@@ -770,7 +975,7 @@ index b2be9de..93e78bf 100644
        read_register(ADDR_SPAN, span_before);
        write_register(ADDR_SPAN, ~span_before);
        expect_register(ADDR_SPAN, 32'hffffffff, span_before, "SPAN after write");
-@@ -1592,11 +1734,53 @@ package acm_bench_pkg;
+@@ -1592,11 +1909,53 @@ package acm_bench_pkg;
        abort_output(1'b1, 1'b0);
        abort_output(1'b1, 1'b1);
        abort_output(1'b0, 1'b1);
@@ -825,7 +1030,7 @@ index b2be9de..93e78bf 100644
      endtask
  
      // a command in flight may be taken or refused; the outcome must be consistent
-@@ -1617,6 +1801,7 @@ package acm_bench_pkg;
+@@ -1617,6 +1976,7 @@ package acm_bench_pkg;
        #(delay);
        asserted = $realtime;
        pins.core_rst_n = 1'b0;
@@ -833,7 +1038,7 @@ index b2be9de..93e78bf 100644
        disarm_result();
        capture_armed = 1'b0;
        #(RESET_CYCLES * cfg_period_ns());
-@@ -1719,6 +1904,7 @@ package acm_bench_pkg;
+@@ -1719,6 +2079,7 @@ package acm_bench_pkg;
        int band;
        int strip;
        int address;
@@ -841,7 +1046,7 @@ index b2be9de..93e78bf 100644
        band = random_range(0, 4);
        strip = random_range(0, 15);
        set_streams((1 << band) | (1 << ((band + 1) % BANDS)) | (1 << ((band + 4) % BANDS)), 320, 1'b1, 10);
-@@ -1755,6 +1941,28 @@ package acm_bench_pkg;
+@@ -1755,6 +2116,28 @@ package acm_bench_pkg;
        end
        end_integration(1'b0, 1'b0);
  
@@ -870,7 +1075,7 @@ index b2be9de..93e78bf 100644
        // reset in mid-readout with pins.res_ready low
        ready_mode = 2;
        begin_readout();
-@@ -1780,6 +1988,7 @@ package acm_bench_pkg;
+@@ -1780,6 +2163,7 @@ package acm_bench_pkg;
        check_status(status, 32'hff, 32'h0, "STATUS just after core reset");
        model.readout_beats(shadow[ADDR_STRIP], shadow[ADDR_SHIFT]);
        arm_result("readout after core reset", 1'b1);
@@ -878,7 +1083,7 @@ index b2be9de..93e78bf 100644
        command_outcome(OP_READOUT, taken);
        if (taken) begin
          end_output("readout after core reset");
-@@ -1931,8 +2140,10 @@ package acm_bench_pkg;
+@@ -1931,8 +2315,10 @@ package acm_bench_pkg;
        end
        end_integration(1'b0, 1'b0);
        ready_mode = 0;
@@ -890,7 +1095,7 @@ index b2be9de..93e78bf 100644
  
        // idle, with every configuration and window register holding a new value
        set_register(ADDR_BAND, random32());
-@@ -1946,6 +2157,8 @@ package acm_bench_pkg;
+@@ -1946,6 +2332,8 @@ package acm_bench_pkg;
        assert_cfg_reset();
        scramble_in_reset(100.0);
        release_cfg_reset();
