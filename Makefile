@@ -254,8 +254,8 @@ signoff-1.0: $(RESULTS)/final.gds $(SRAM_POWER_VIEWS) power-sources views pair o
 	$(MAKE) port-slack
 
 release-signoffs:
-	$(MAKE) release-1.1-checks release-1.1-cases release-1.2-checks release-1.2-cases
-	$(MAKE) -j 2 signoff-1.1 signoff-1.2
+	$(MAKE) release-1.1-checks release-1.1-cases release-1.2-checks release-1.2-cases spare-picture
+	$(MAKE) -j 2 signoff-1.1-run signoff-1.2-run
 
 # worst slack of each port group in each mode, timed on the sign-off run's own layout, parasitics and libraries
 PORT_SLACK = $(RESULTS)/port_slack

@@ -9,7 +9,8 @@ RELEASE_1_1_CONFIG = signoff/acm_1_1.toml
 
 ifneq ($(RESULTS),$(RELEASE_1_1))
 
-.PHONY: release-1.1-tree release-1.1-bench release-1.1-layout release-1.1-checks release-1.1-cases signoff-1.1
+.PHONY: release-1.1-tree release-1.1-bench release-1.1-layout release-1.1-checks release-1.1-cases signoff-1.1 \
+        signoff-1.1-run
 
 # the patched copy of the sources, with a design file that names it
 release-1.1-tree: $(RELEASE_1_1_TREE)/design.json
@@ -73,6 +74,10 @@ release-1.1-cases: $(RELEASE_1_1)/route.odb
 	$(call fails_on,CHECK_CASE=tests/cases/eco_1_1_gated_leaf.tcl $(call edit_release_1_1,$(RELEASE_1_1)/cases/edit),edit_gated_leaf,edit)
 
 signoff-1.1: release-1.1-checks release-1.1-cases
+	$(MAKE) signoff-1.1-run
+
+# the sign-off run alone, on a layout whose checks stand
+signoff-1.1-run:
 	signoff run $(RELEASE_1_1_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/acm_1_1
 	$(RELEASE_1_1_MAKE) SIGNOFF_RUN=acm_1_1 port-slack
 

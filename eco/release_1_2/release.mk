@@ -12,7 +12,7 @@ endif
 else ifneq ($(RESULTS),$(RELEASE_1_1))
 
 .PHONY: release-1.1-eco release-1.2-edit release-1.2-layout release-1.2-checks release-1.2-cases signoff-1.2 spare-check \
-        spare-picture
+        spare-picture signoff-1.2-run
 
 # release 1.1 after its ECO stage, the start of the edit
 release-1.1-eco: $(RELEASE_1_1)/route.odb
@@ -74,6 +74,10 @@ release-1.2-cases: release-1.2-layout
 	$(call fails_item,CHECK_DEF=$(abspath $(RELEASE_1_2)/final.def) CHECK_CASE=tests/cases/spares_flop_unchained.tcl openroad -no_init -no_splash -exit flow/check_floorplan.tcl,spare_flop_unchained,^chains +FAIL)
 
 signoff-1.2: release-1.2-checks release-1.2-cases
+	$(MAKE) signoff-1.2-run
+
+# the sign-off run alone, on a layout whose checks stand
+signoff-1.2-run:
 	signoff run $(RELEASE_1_2_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/acm_1_2
 	$(RELEASE_1_2_MAKE) SIGNOFF_RUN=acm_1_2 port-slack
 
