@@ -117,7 +117,8 @@ reason = "the spare islands are the edit's own cells: the clock tree item counts
 figure = "cells_added"
 max = 1320
 
-# GOAL_NETS
+# the 104 tie nets and the neighbours that the router moves aside, 168 in all in the measured trial (runs/eco-03.rst),
+# with half as much again for the ECO stage's repair
 [[goal]]
 figure = "nets_rerouted"
-max = 0
+max = 250
