@@ -2,11 +2,12 @@ eco-03: the release 1.2 spare edit
 ==================================
 
 Release 1.2 adds spare-cell islands to release 1.1's database after its ECO stage (``eco/release_1_2/spares.tcl``,
-``make release-1.2-layout``). The edit was run in a working copy on the database of release 1.1 from the build
-folder of run signoff-08, then the frozen ECO stage, fill, the views, the two-instance comparison, the spare check,
+``make release-1.2-layout``). The edit was run in a working copy of commit 64280d8 on the database of release 1.1
+from the build folder of run signoff-08, then the frozen ECO stage, fill, the views, the two-instance comparison, the spare check,
 the project's own checks and the failing cases, and then a whole sign-off run of release 1.2. That sign-off run was
-made with ``--record`` and gave the ``acm_1_2`` rows of runs/signoff.csv and the measured count of nets routed
-again behind the goal in ``signoff/acm_1_2.toml``.
+made with ``--record``, with the goal on nets routed again set loose (at most 5,000) to measure it. It gave SIGNOFF
+PASS (30 passed; antenna, rebuilt, levels and record not applicable), the ``acm_1_2`` rows of runs/signoff.csv, and
+the count of nets routed again, 168, behind the goal of at most 250 in ``signoff/acm_1_2.toml``.
 
 Islands
 -------

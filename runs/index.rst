@@ -185,3 +185,26 @@ this table. A change to rtl/ after the RTL freeze has a record of its own: rtl-0
      - sign-off drc pass
      - 21,219
      - signoff-08.rst
+   * - eco-03
+     - 64280d8
+     - release 1.2 spare edit on release 1.1's ECO database from signoff-08's build, then the ECO stage, finish, the
+       checks and a sign-off run of release 1.2 with ``--record`` (SIGNOFF PASS)
+     - 56,447
+     - +41.6
+     - 0
+     - +6.1 (FF)
+     - not run
+     - sign-off drc pass
+     - 21,372
+     - eco-03.rst
+   * - signoff-09
+     - 7d3cfce
+     - make signoff from a clean clone of release 1.2: SIGNOFF PASS for releases 1.0, 1.1 and 1.2
+     - 56,447
+     - +41.6
+     - 0
+     - +6.1 (FF)
+     - not run
+     - sign-off drc pass
+     - 21,372
+     - signoff-09.rst
