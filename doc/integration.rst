@@ -20,10 +20,65 @@ the release commit, which gave the same figures. Figures marked *estimate* rest 
 SRAM views, which are characterized at the typical corner only and derated by
 10% at every corner.
 
+Release 1.2
+-----------
+
+Release 1.2 (commit 7d3cfce, tag ``v1.2``) is the current release. It
+adds spare cells for later metal-only changes and changes no function: the
+RTL, the ports and registers and INFO (0x0101) are release 1.1's. Fifty-two
+islands of 22 spares and two tie cells each (1,248 cells) stand in free sites
+over every standard-cell region, so that every placed cell has an unused
+spare of each type within 25 um (Titawin-ACM specification, section Spare
+cells). No cell of release 1.1 was moved, removed or resized, the clock tree
+and the scan chains are unchanged, and the edit routed only the 104 new tie
+nets. Run signoff-09, a ``make signoff`` from a clean clone of the release
+commit, gave SIGNOFF PASS for releases 1.0, 1.1 and 1.2.
+
+The top must replace these views of release 1.1 with those in
+``build/acm_1_2/views``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - Change in release 1.2
+   * - GDS
+     - The spare islands and their tie wires.
+   * - Netlist
+     - The 1,144 spares and 104 tie cells, with every spare input on a tie
+       net and no spare output connected. No existing connection changes.
+   * - Liberty (SS, TT, FF)
+     - Written again from the new layout. The port arcs move only by the
+       extraction of wires that the router moved beside the new ones.
+   * - SPEF
+     - Extracted again.
+   * - SDC (func and shift)
+     - The same delays and exceptions. The reference pin of a port budget, the
+       register nearest the clock's mean arrival, may be another one.
+
+The LEF is unchanged, byte for byte, so the pins, their layers and order, the
+outline and the obstructions are those of releases 1.0 and 1.1. Release 1.2
+has the same worst setup and hold slack, clock insertion and skew, port skew,
+IR drop and power as release 1.1 (runs/signoff-09.rst), and the port slack of
+each group is within 1.5 ps of release 1.1's (the README's second table).
+
+``doc/spares_1_2.txt`` lists every spare and tie cell with its island, cell
+type and centre in um from the block's south-west corner as drawn. It is a
+copy of the edit's ``reports/spare_list.txt`` from run signoff-09. A
+metal-only change on release 1.2 takes spares from this list, disconnects
+their inputs from the tie nets and wires them into the patch. It changes
+only routing layers and vias, so the base layers of the 16 instances stay.
+A spare flop used as a register has its clock pin moved to a nearby ungated
+leaf of its clock and is stitched into a chain of that clock beside flops of
+the same leaf. Such a change must list the spares that it used and report the
+reach of each type over those left, and it changes the block's views like
+any other release.
+
 Release 1.1
 -----------
 
-Release 1.1 (commit 9b025be, tag ``v1.1``) is the current release. It adds
+Release 1.1 (commit 9b025be, tag ``v1.1``) adds
 STATUS bit 11 ``clipped``, which tells the host that a solve or a readout
 clamped a value, and INFO reads version 0x0101 (Titawin-ACM ports and
 registers). Nothing else changes at the ports or in the registers, nor the
@@ -534,7 +589,8 @@ in them, and the memories are not.
 
 Release 1.1 adds two flops to chain 7 (242 flops), one to chain 1 (1,814)
 and one to chain 6 (1,815), each between two flops of its own clock leaf
-(signoff-08).
+(signoff-08). Release 1.2 keeps these chains. Its 104 spare flops stay outside
+them while unused, with every input tied low.
 
 In shift mode both clocks run at 100 MHz with ``scan_en`` at 1, and a full
 load takes 1,814 cycles (18.1 us), 1,815 in release 1.1. The chains were stitched again in
@@ -866,13 +922,25 @@ The release signed off, and none of these items is a sign-off failure.
        edit lists and allows up to 1 um.
      - eco-02
    * - Release 1.1 bench
-     - The bench checks bit 11 on every STATUS read, but a bit that is set
-       late yet before the read that follows the first busy-low read is
-       caught only where a clamp comes late in the operation. Values that
-       round exactly onto the 16-bit limit are checked in the model, not
-       driven at the RTL, and the first STATUS read after a core reset is
+     - The bench checks bit 11 on every STATUS read, and the extremes run
+       drives the clamp's edge through the RTL (cross entries landing on
+       32,767 and -32,768 and on 32,768 and -32,769 at SHIFT 0, ties at
+       SHIFT 1) and clamps on the last entry read only, in S() and in sat16.
+       A clamp that reached STATUS up to 16 core cycles after busy falls
+       would still pass every run (RTL copies delayed by 4, 8 and 16 cycles
+       passed; 32 cycles failed the last-entry readout). The edge is not
+       driven on an autocorrelation, at SHIFT 2 or more, or with ZI landing
+       exactly on 32,767, and the first STATUS read after a core reset is
        exempt, as for bits 0 to 7.
-     - signoff-08
+     - signoff-09
+   * - Release 1.2 spares
+     - Fifty-two islands were needed for the 25 um reach, not the 40 of the
+       plan, and the BUF type's worst reach is 24.8 um. The spare check
+       takes a tie's wire as twice the half-perimeter of its cells rather
+       than the routed length, and finds each cell's nearest spare among
+       the six islands nearest its 1 um bin, which can only overstate a
+       reach.
+     - eco-03, signoff-09
    * - Scan wire
      - Stitching the chains in clock-leaf order added 9.3% of routed wire.
        An order by location within and between leaves cut it by 6.2% but

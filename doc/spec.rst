@@ -11,10 +11,12 @@ module ``acm``, and nothing inside it is hardened separately. Its ports,
 registers, commands and number formats are specified in Titawin-ACM ports and
 registers.
 
-This document describes release 1.1, which adds a sticky clamp flag (STATUS
-bit 11) to release 1.0 as a functional ECO on the signed-off layout (sections
-Clamp flag and Repair after routing). Sizes, floorplan, clock tree and scan
-figures are those measured on release 1.0 unless a section says otherwise.
+This document describes release 1.2. Release 1.1 added a sticky clamp flag
+(STATUS bit 11) to release 1.0 as a functional ECO on the signed-off layout
+(sections Clamp flag and Repair after routing), and release 1.2 adds spare
+cells to the layout of release 1.1 with no change of function (section Spare
+cells). Sizes, floorplan, clock tree and scan figures are those measured on
+release 1.0 unless a section says otherwise.
 
 Block structure
 ---------------
@@ -717,6 +719,10 @@ full load takes 1,815 cycles. Each new flop is stitched between two flops of one
 clock, and no synchronizer stage sits at a chain end. Shift hold at FF is
 checked after the repair of the edited layout.
 
+Release 1.2 adds 104 spare scan flops that stay outside the chains while they
+are unused, each input tied low in its island (section Spare cells). The
+chains and their lengths are those of release 1.1.
+
 Timing
 ------
 
@@ -979,8 +985,8 @@ the 6 ps margin may again change no clock net. Fill and the final checks,
 GDS, the hand-off views, the two-instance comparison and the project's own
 checks follow on the release 1.1 layout, where insertion delay, skew, port
 register arrival and SRAM leads are measured again. ``make signoff`` builds
-release 1.0 and then release 1.1 on it from a clean checkout, and runs
-sign-off on both.
+release 1.0, release 1.1 on it and release 1.2 on release 1.1 from a clean
+checkout, and runs sign-off on all three (section Spare cells).
 
 Release 1.1 is signed off by a configuration of its own
 (``signoff/acm_1_1.toml``). It includes the same locked limits and carries the
@@ -1157,7 +1163,9 @@ placement gives 51,395 cells, and the finished layout has 54,733 cells with
 the clock tree, repair and the ECO stage's buffers (runs/signoff-06.rst).
 The release 1.1 edit adds 464 cells (367 of logic, 93 buffers on the nets
 that the logic reads, and 4 flops) and the ECO stage 2 hold buffers, so the
-layout of release 1.1 has 55,199 cells (runs/eco-02.rst).
+layout of release 1.1 has 55,199 cells (runs/eco-02.rst). Release 1.2's spare
+islands add 1,248 cells and the ECO stage none, so its layout has 56,447 cells
+at 54.4% utilization (runs/eco-03.rst).
 
 Two-instance comparison
 -----------------------
