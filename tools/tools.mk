@@ -9,8 +9,8 @@ layout = laypnr -no_init -no_splash -threads $(THREADS) -log $(RESULTS)/$(1).log
 # a step run in another folder than the release's own, such as an edit on a copy of a database: folder, step, script
 layout_in = laypnr -no_init -no_splash -threads $(THREADS) -log $(1)/$(2).log -exit $(3)
 
-# simulation
-simulate = poppy sim --threads 1 --top $(BENCH_TOP) $(BENCH_SOURCES)
+# simulation; BENCH_DEFINES names the testbench's macros, such as the switch of its probes into the core
+simulate = poppy sim --threads 1 $(addprefix -D ,$(BENCH_DEFINES)) --top $(BENCH_TOP) $(BENCH_SOURCES)
 
 # four-state run from an unknown start, its check in the harness
 unknown_simulation = poppy sim --threads 1 --timescale 1ns/1ps --top acm_unknown_outputs $(1)
@@ -26,3 +26,7 @@ equivalence = cd $$(realpath $(EQUIV_DIR)) && eqcheck --config job.yaml
 
 # logic that an edit adds to a placed design, mapped alone with the cells of the main synthesis
 synthesize_logic = gatesyn --no-guess tools/synth_logic.tcl $(1) $(2) $(3) $(4)
+
+# equivalence of an edited netlist with a synthesized one, register by register: folder, golden, candidate
+patch_proof_job = tclsh tools/eqcheck/patch_job.tcl $(1) $(2) $(3) $(THREADS) $(EQUIV_LIBS)
+patch_proof = cd $$(realpath $(1)) && eqcheck --config job.yaml
