@@ -22,12 +22,13 @@ $(RELEASE_1_1_TREE)/design.json: $(RTL) $(wildcard tb/*.sv tb/models/*.sv model/
 	patch -s -p1 -d $(RELEASE_1_1_TREE) < $(RELEASE_1_1_PATCH)
 	sed -E 's#"(rtl|tb|model)/#"$(RELEASE_1_1_TREE)/\1/#' design.json > $@.part
 	mv $@.part $@
+	touch $(RELEASE_1_1_TREE)/rtl/*
 
 $(RELEASE_1_1_RTL): $(RELEASE_1_1_TREE)/design.json ;
 
-# the twelve testbench runs on the patched copy
+# the twelve testbench runs on the patched copy, with the probes into the core that sign-off's bench may not hold
 release-1.1-bench: $(RELEASE_1_1_TREE)/design.json
-	$(MAKE) RESULTS=$(RELEASE_1_1) RTL="$(RELEASE_1_1_RTL)" RELEASE_1_1_STEP=1 \
+	$(MAKE) RESULTS=$(RELEASE_1_1) RTL="$(RELEASE_1_1_RTL)" RELEASE_1_1_STEP=1 BENCH_DEFINES=ACM_CORE_PROBES \
 	    BENCH_SOURCES="$(RELEASE_1_1_TREE)/model/acm_model_pkg.sv $(sort $(wildcard tb/models/*.sv)) $(RELEASE_1_1_RTL) $(addprefix $(RELEASE_1_1_TREE)/tb/,acm_pins.sv acm_bench_pkg.sv acm_tb.sv)" \
 	    bench
 
@@ -64,7 +65,7 @@ RELEASE_1_1_MAKE = $(MAKE) RESULTS=$(RELEASE_1_1) RTL="$(RELEASE_1_1_RTL)" RELEA
 release-1.1-layout: $(RELEASE_1_1)/route.odb $(RELEASE_1_1)/synth.v
 	$(RELEASE_1_1_MAKE) $(RELEASE_1_1)/final.gds views pair
 
-release-1.1-checks: release-1.1-layout
+release-1.1-checks: release-1.1-layout release-1.1-bench
 	$(RELEASE_1_1_MAKE) power-sources own-checks
 
 # the edit's clock check fails on a new flop hung on a gated leaf
