@@ -15,9 +15,11 @@ on ``core_clk``.
 The parameter ``LANES`` (default 8, legal 7 to 12) sets the number of
 correlation lanes. It shows only in INFO and in the throughput figure.
 
-This document describes release 1.1. It differs from release 1.0 in two
-register fields only: INFO[31:16] reads 0x0101 where release 1.0 reads 0x0100,
-and STATUS bit 11 (clipped), which release 1.0 reads as 0.
+This document describes release 1.3. Releases 1.1 and 1.2 differ from it in
+two points: INFO[31:16] reads 0x0101 in place of 0x0103, and a solve or a
+readout is taken while integration_complete is 0, with undefined results.
+Release 1.0 also reads INFO[31:16] as 0x0100 and STATUS bit 11 (clipped) as 0.
+Releases 1.2 and 1.3 differ from release 1.1 only in their layout.
 
 Ports
 -----
@@ -201,7 +203,8 @@ Registers
      - INFO
      - RO
      - constant
-     - [7:0] LANES, [31:16] version 0x0101 (release 1.0 reads 0x0100)
+     - [7:0] LANES, [31:16] version 0x0103 (releases 1.1 and 1.2 read
+       0x0101, release 1.0 reads 0x0100)
    * - 0x01
      - STATUS
      - RO, W1C on [9:8]
@@ -287,7 +290,8 @@ STATUS
      - 0 idle, 1 integrate, 2 solve, 3 readout
    * - 4
      - integration_complete
-     - The last integration ended normally
+     - The last integration ended normally. A solve or a readout is taken
+       only while this bit is 1.
    * - 5
      - framing_error
      - A sample of the current or last integration had other than 64 beats
@@ -450,7 +454,8 @@ Commands
 --------
 
 A write to COMMAND asks the core to start an operation. The core takes
-integrate, solve and readout only while idle, and takes abort in any state. It
+integrate only while idle, solve and readout only while idle with
+integration_complete set, and abort in any state. It
 latches BAND, STRIP, LENGTH and SHIFT when it takes a command, so later writes
 to them act only on the next command. The access is acknowledged after the
 core has taken or refused the command. A refused command sets command_refused
@@ -469,10 +474,12 @@ and changes nothing else.
        been integrated and written to the banks
    * - 2
      - solve
-     - busy falls after the last sums beat has been accepted
+     - busy falls after the last sums beat has been accepted. Refused while
+       integration_complete is 0 (releases 1.0 to 1.2 take it).
    * - 3
      - readout
-     - busy falls after the last readout beat has been accepted
+     - busy falls after the last readout beat has been accepted. Refused while
+       integration_complete is 0 (releases 1.0 to 1.2 take it).
    * - 4
      - abort
      - see Abort
@@ -549,8 +556,13 @@ and can be a small nonzero value left by rounding.
 
 A solve or readout reads the banks as the last integration left them, with the
 strip map of the STRIP value latched at that command. After an aborted or
-reset-cut integration, or before the first one, the operation runs normally but
-its results are undefined.
+reset-cut integration, and before the first one since power-up,
+integration_complete is 0 and a solve or readout is refused, because the banks
+then hold entries of no complete integration. An aborted solve or readout, and
+a framing error or an overrun of an integration that ended normally, leave
+integration_complete set, so solves and readouts can follow one another without
+a new integration. Releases 1.0 to 1.2 take the command in every idle state, and
+its results are then undefined.
 
 Abort
 ~~~~~
@@ -789,6 +801,13 @@ Requests that meet
      - Refused.
    * - Opcode 0, 5, 6 or 7
      - Refused in all states.
+   * - solve or readout while integration_complete is 0
+     - Refused, busy or not. Releases 1.0 to 1.2 take it while idle.
+   * - solve or readout as an integration ends
+     - The order is free. The integration ends with busy falling and
+       integration_complete rising on the same core clock edge, so a request
+       that the core takes in the first idle cycle or later is taken, and one
+       taken earlier is refused as the core is busy.
    * - integrate, solve or readout as an operation ends
      - The order is free. The command is taken if the core is idle when it
        takes the request, and refused otherwise. A host that needs certainty
@@ -889,7 +908,8 @@ normally, and so does any access that starts after a STATUS read has shown
 core_in_reset = 0.
 The first result beat after a core reset belongs to a command taken after
 it, and clipped stays 0 until a solve or readout taken after the reset
-clamps.
+clamps. The reset clears integration_complete, so a solve or readout is
+refused until an integration taken after the reset has ended normally.
 
 Register port reset
 ~~~~~~~~~~~~~~~~~~~
@@ -925,7 +945,8 @@ clocks running, and they may be released in either order. After reset
 ``res_valid``, ``res_last`` and ``reg_ack`` are low. ``res_data`` and
 ``reg_rdata`` carry no meaning while ``res_valid`` and ``reg_ack`` are low. The
 host writes BAND, STRIP, LENGTH and SHIFT before the first command, and the
-sky model and gains before the first solve or readout.
+sky model and gains before the first solve or readout, which an integration
+must precede.
 
 Scan
 ----
