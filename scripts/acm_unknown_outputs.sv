@@ -87,11 +87,22 @@ module acm_unknown_outputs;
     res_ready <= ($urandom_range(3) != 0);
   end
 
-  // other subbands pass by
+  // other subbands pass by, or while feeding, back-to-back samples of subband 0
+  bit feeding = 1'b0;
+  int feed_beat = 0;
+
   always @(posedge core_clk) begin
-    stream_in_valid <= 1'($urandom_range(1));
-    stream_in_band <= 3'($urandom_range(4));
-    stream_in_sos <= ($urandom_range(63) == 0);
+    if (feeding) begin
+      stream_in_valid <= 1'b1;
+      stream_in_band <= 3'd0;
+      stream_in_sos <= feed_beat == 0;
+      feed_beat <= (feed_beat + 1) % 64;
+    end else begin
+      stream_in_valid <= 1'($urandom_range(1));
+      stream_in_band <= 3'($urandom_range(4));
+      stream_in_sos <= ($urandom_range(63) == 0);
+      feed_beat <= 0;
+    end
     stream_in_data <= {$urandom, $urandom};
   end
 
@@ -107,7 +118,20 @@ module acm_unknown_outputs;
     do @(posedge cfg_clk); while (reg_ack !== 1'b0);
   endtask
 
+  task automatic wait_idle(output bit [31:0] status);
+    for (int poll = 0; poll < 100; poll++) begin
+      repeat (20) @(posedge cfg_clk);
+      access(1'b0, 8'h01, '0, status);
+      if (!status[0]) begin
+        break;
+      end
+    end
+  endtask
+
   bit [31:0] value;
+  bit refusing;
+  bit outcome_wrong = 1'b0;
+  int expected_beats;
 
   initial begin
     $timeformat(-9, 1, " ns", 0);
@@ -131,26 +155,42 @@ module acm_unknown_outputs;
     cfg_in_reset = 1'b0;
     cfg_checked = 1'b1;
 
-    // a configuration, then a readout of banks that were never written
+    // A readout of banks that were never written. From release 1.3 (version 0x0103) it is refused, because no
+    // integration has ended, and takes no beat.
     repeat (4) @(posedge cfg_clk);
     access(1'b0, 8'h00, '0, value);
     $display("INFO reads %h", value);
+    refusing = value[31:16] >= 16'h0103;
+    access(1'b1, 8'h04, 32'd0, value);
     access(1'b1, 8'h05, 32'd3, value);
+    access(1'b1, 8'h06, 32'd0, value);
     access(1'b1, 8'h07, 32'd4, value);
     access(1'b1, 8'h08, 32'd3, value);
-    for (int poll = 0; poll < 100; poll++) begin
-      repeat (20) @(posedge cfg_clk);
-      access(1'b0, 8'h01, '0, value);
-      if (!value[0]) begin
-        break;
-      end
-    end
+    wait_idle(value);
     $display("STATUS reads %h after %0d beats, %0d with res_last", value, beats, last_beats);
+    expected_beats = refusing ? 0 : 1028;
+    if (beats != expected_beats || value[8] !== refusing) begin
+      outcome_wrong = 1'b1;
+    end
+
+    // one block of subband 0, then a readout of its entries
+    feeding = 1'b1;
+    access(1'b1, 8'h08, 32'd1, value);
+    wait_idle(value);
+    feeding = 1'b0;
+    $display("STATUS reads %h after the integration", value);
+    if (value[4] !== 1'b1) begin
+      outcome_wrong = 1'b1;
+    end
+    access(1'b1, 8'h08, 32'd3, value);
+    wait_idle(value);
+    $display("STATUS reads %h after %0d beats, %0d with res_last", value, beats, last_beats);
+    expected_beats += 1028;
 
     $display("%0d samples, %0d unknown, res_valid %s before reset", samples, unknowns,
              start_unknown ? "unknown" : "known");
-    if (!start_unknown || unknowns != 0 || beats != 1028 || last_beats != 1) begin
-      $error("control outputs unknown after reset, a known start, or a readout that did not end");
+    if (!start_unknown || unknowns != 0 || outcome_wrong || beats != expected_beats || last_beats != expected_beats / 1028) begin
+      $error("control outputs unknown after reset, a known start, or a command with the wrong outcome");
       $display("unknown outputs: FAIL");
     end else begin
       $display("unknown outputs: PASS");
