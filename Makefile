@@ -87,8 +87,12 @@ $(RESULTS)/route.odb: $(RESULTS)/cts.odb $(ROUTE_DEPS) $(SDC_ALL)
 $(RESULTS)/eco.odb: $(RESULTS)/route.odb $(ECO_DEPS) $(SDC_ALL)
 	$(call layout,eco,$(ECO_SCRIPT))
 
-# the final database, DEF, netlist and parasitics, with their checks
-$(RESULTS)/final.def: $(RESULTS)/eco.odb $(FINISH_DEPS) $(SDC_ALL)
+# the final database, DEF, netlist and parasitics, with their checks, from the ECO stage's database or from a
+# metal-only edit's
+FINISH_START ?= eco
+export FINISH_START
+
+$(RESULTS)/final.def: $(RESULTS)/$(FINISH_START).odb $(FINISH_DEPS) $(SDC_ALL)
 	$(call layout,finish,$(FINISH_SCRIPT))
 
 $(RESULTS)/final.odb $(RESULTS)/final.v: $(RESULTS)/final.def ;
@@ -241,10 +245,10 @@ power-sources: $(RESULTS)/final.def scripts/power_sources.py
 	    (echo "signoff/acm.power.toml is stale: copy $(RESULTS)/acm.power.toml over it"; exit 1)
 
 # Everything from a clean checkout to GDS, the hand-off views, the project's own checks and the sign-off runs of
-# releases 1.0, 1.1 and 1.2. Once release 1.0's ECO database stands, its sign-off runs beside the layouts of the
-# later releases, which are built one after the other, and then beside their two sign-off runs, each run taking
-# SIDE_JOBS checks at a time.
-SIDE_JOBS ?= 5
+# releases 1.0 to 1.3. Once release 1.0's ECO database stands, its sign-off runs beside the layouts of the later
+# releases, which are built one after the other, and then beside their three sign-off runs, each run taking
+# SIDE_JOBS checks at a time. Release 1.3's failing cases run beside them at two threads.
+SIDE_JOBS ?= 4
 
 signoff: $(RESULTS)/eco.odb
 	$(MAKE) -j 2 SIGNOFF_JOBS=$(SIDE_JOBS) signoff-1.0 release-signoffs
@@ -254,8 +258,9 @@ signoff-1.0: $(RESULTS)/final.gds $(SRAM_POWER_VIEWS) power-sources views pair o
 	$(MAKE) port-slack
 
 release-signoffs:
-	$(MAKE) release-1.1-checks release-1.1-cases release-1.2-checks release-1.2-cases spare-picture
-	$(MAKE) -j 2 signoff-1.1-run signoff-1.2-run
+	$(MAKE) release-1.1-checks release-1.1-cases release-1.2-checks release-1.2-cases spare-picture \
+	    release-1.3-checks
+	$(MAKE) -j 4 THREADS=2 signoff-1.1-run signoff-1.2-run signoff-1.3-run release-1.3-cases
 
 # worst slack of each port group in each mode, timed on the sign-off run's own layout, parasitics and libraries
 PORT_SLACK = $(RESULTS)/port_slack
@@ -272,6 +277,7 @@ port-slack:
 
 include eco/release_1_1/release.mk
 include eco/release_1_2/release.mk
+include eco/release_1_3/release.mk
 
 # continuous integration, the test command of the README
 ci:

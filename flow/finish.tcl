@@ -5,8 +5,13 @@ set report_dir [file join $build_dir reports]
 file mkdir $report_dir
 set failures {}
 
+# A metal-only change starts from its edit's database and keeps the fill of the layout that it changes.
+set start eco
+if {[info exists ::env(FINISH_START)]} {
+  set start $::env(FINISH_START)
+}
 source [file join $flow_dir corners.tcl]
-read_db [file join $build_dir eco.odb]
+read_db [file join $build_dir $start.odb]
 set block [ord::get_db_block]
 
 set ::clock_tree_built 1
@@ -22,7 +27,9 @@ foreach flavor $vt_flavors {
   }
   lappend fill_cells FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
 }
-filler_placement $fill_cells
+if {$start eq "eco"} {
+  filler_placement $fill_cells
+}
 global_connect
 
 # checks

@@ -28,18 +28,30 @@ step() {
 step signoff-sources signoff run signoff/acm.toml --only lock,design,bench,coverage,mutants -j "$threads" \
   --out "$build/signoff/acm.sources"
 
-# release 1.1's patched sources, checked in the background beside the steps below
-release_log="$build/release-1.1-sources.log"
+# the patched sources of releases 1.1 and 1.3, checked in the background beside the steps below; the 1.3 copy is
+# made from the 1.1 copy, so both are made first
 mkdir -p "$build"
-(make BUILD="$build" release-1.1-tree \
-  && signoff run signoff/acm_1_1.toml --only design,bench,coverage,mutants -j "$threads" \
-       --out "$build/signoff/acm_1_1.sources") > "$release_log" 2>&1 &
-release_job=$!
+make BUILD="$build" release-1.1-tree release-1.3-tree > "$build/release-trees.log" 2>&1
+trees=$?
+release_sources_job() {
+  local release=$1
+  local log="$build/release-$release-sources.log"
+  if [ "$trees" -ne 0 ]; then
+    cat "$build/release-trees.log" > "$log"
+    return 1
+  fi
+  signoff run "signoff/acm_${release/./_}.toml" --only design,bench,coverage,mutants -j "$((threads / 2))" \
+    --out "$build/signoff/acm_${release/./_}.sources" > "$log" 2>&1
+}
+release_sources_job 1.1 &
+release_1_1_job=$!
+release_sources_job 1.3 &
+release_1_3_job=$!
 
 release_sources() {
-  wait "$release_job"
+  wait "$1"
   local status=$?
-  tail -n 30 "$release_log"
+  tail -n 30 "$build/release-$2-sources.log"
   return $status
 }
 
@@ -49,13 +61,18 @@ step bench-lanes-7 scripts/run_bench.sh --lanes 7 --build "$build/bench7" \
 step bench-lanes-12 scripts/run_bench.sh --lanes 12 --build "$build/bench12" \
   +test=workload "+test=strips +seed=2" +test=overrun
 
+# the patched copies' own runs, with the probes into the core that sign-off's bench may not hold
+step bench-1.1 make BUILD="$build" release-1.1-bench
+step bench-1.3 make BUILD="$build" release-1.3-bench
+
 # the flow through global placement, then equivalence of its netlist with the RTL
 step place make BUILD="$build" THREADS="$threads" place
 step equivalence make BUILD="$build" THREADS="$threads" equivalence
 step early make BUILD="$build" THREADS="$threads" check
 step floorplan make BUILD="$build" THREADS="$threads" check-floorplan
 step floorplan-cases make BUILD="$build" THREADS="$threads" check-floorplan-cases
-step signoff-sources-1.1 release_sources
+step signoff-sources-1.1 release_sources "$release_1_1_job" 1.1
+step signoff-sources-1.3 release_sources "$release_1_3_job" 1.3
 
 if [ "$failed" -gt 0 ]; then
   echo "failed steps: ${missed[*]}"
