@@ -259,7 +259,7 @@ signoff-1.0: $(RESULTS)/final.gds $(SRAM_POWER_VIEWS) power-sources views pair o
 
 release-signoffs:
 	$(MAKE) release-1.1-checks release-1.1-cases release-1.2-checks release-1.2-cases spare-picture \
-	    release-1.3-checks
+	    release-1.3-checks release-1.3-picture
 	$(MAKE) -j 4 THREADS=2 signoff-1.1-run signoff-1.2-run signoff-1.3-run release-1.3-cases
 
 # worst slack of each port group in each mode, timed on the sign-off run's own layout, parasitics and libraries

@@ -14,7 +14,7 @@ endif
 else ifeq ($(filter $(RESULTS),$(RELEASE_1_1) $(RELEASE_1_2)),)
 
 .PHONY: release-1.3-tree release-1.3-bench release-1.3-edit release-1.3-layout release-1.3-checks release-1.3-cases \
-        release-1.3-masks signoff-1.3 signoff-1.3-run
+        release-1.3-masks release-1.3-picture signoff-1.3 signoff-1.3-run
 
 # the copy of the sources with the release 1.1 patch and then the release 1.3 patch, with a design file that names it
 release-1.3-tree: $(RELEASE_1_3_TREE)/design.json
@@ -132,6 +132,11 @@ release-1.3-cases: $(RELEASE_1_3)/final.gds
 	    && $(call extract_release_1_3,$(RELEASE_1_3_CASES)/far) \
 	    && ($(call time_release_1_3,$(RELEASE_1_3_CASES)/far,func) || (cat $(RELEASE_1_3_CASES)/far/timing_func.log; exit 1)),patch_far_island,^FAIL timing: setup)
 	$(call fails_item,CHECK_CASE=tests/cases/gds_shape_on_m5.py $(call gds_layers,$(RELEASE_1_3)/final.gds,$(CASES)/masks.txt),gds_shape_on_m5,^FAIL gds layers: 50/0 M5)
+
+# the routed layout for the README
+release-1.3-picture: $(RELEASE_1_3)/final.gds
+	PICTURE_DEF=$(abspath $(RELEASE_1_3))/final.def PICTURE_FILE=$(RELEASE_1_3)/acm_1_3_routed.png QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -exit flow/picture.tcl > $(RELEASE_1_3)/picture.log 2>&1 || (tail -20 $(RELEASE_1_3)/picture.log; exit 1)
 
 signoff-1.3: release-1.3-checks release-1.3-cases
 	$(MAKE) signoff-1.3-run
