@@ -47,3 +47,19 @@ acm_1_2,setup_slack_ns,0.041563
 acm_1_2,synth_cells,47933
 acm_1_2,timed_endpoints,54686
 acm_1_2,wire_length_um,484241
+acm_1_3,bench_lanes,8
+acm_1_3,bench_sample_cycles,257
+acm_1_3,cell_area_um2,9264.73
+acm_1_3,core_area_um2,39271.5
+acm_1_3,die_area_um2,40144.7
+acm_1_3,excepted_endpoints,1744
+acm_1_3,exceptions,8
+acm_1_3,hold_slack_ns,0.00613
+acm_1_3,max_delays_ns,1
+acm_1_3,period_ns,1
+acm_1_3,power_mw,31.4024
+acm_1_3,sample_cycles_over_ideal,0
+acm_1_3,setup_slack_ns,0.041563
+acm_1_3,synth_cells,48153
+acm_1_3,timed_endpoints,54686
+acm_1_3,wire_length_um,484396
