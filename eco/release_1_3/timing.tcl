@@ -47,12 +47,18 @@ foreach line $patch_gates {
   foreach corner $corners {
     set figures {}
     foreach side {max min} check {setup hold} {
-      set paths [find_timing_paths -through $pin -corner $corner -path_delay $side -group_path_count 1]
-      if {[llength $paths] == 0} {
+      # one path a group comes back, so the worst is taken over the groups
+      set worst ""
+      foreach path [find_timing_paths -through $pin -corner $corner -path_delay $side -group_path_count 1] {
+        if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} {
+          set worst $path
+        }
+      }
+      if {$worst eq ""} {
         lappend figures "$check unconstrained"
       } else {
-        lappend figures [format "%s %.1f ps to %s" $check [get_property [lindex $paths 0] slack] \
-          [get_full_name [get_property [lindex $paths 0] endpoint]]]
+        lappend figures [format "%s %.1f ps to %s" $check [get_property $worst slack] \
+          [get_full_name [get_property $worst endpoint]]]
       }
     }
     lappend lines [format "edit %s patch %s %-8s %s" $mode $gate $corner [join $figures ", "]]
