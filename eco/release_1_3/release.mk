@@ -134,7 +134,7 @@ release-1.3-cases: $(RELEASE_1_3)/final.gds
 	$(call fails_item,CHECK_CASE=tests/cases/gds_shape_on_m5.py $(call gds_layers,$(RELEASE_1_3)/final.gds,$(CASES)/masks.txt),gds_shape_on_m5,^FAIL gds layers: 50/0 M5)
 
 # the routed layout for the README
-release-1.3-picture: $(RELEASE_1_3)/final.gds
+release-1.3-picture: release-1.3-layout
 	PICTURE_DEF=$(abspath $(RELEASE_1_3))/final.def PICTURE_FILE=$(RELEASE_1_3)/acm_1_3_routed.png QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -no_splash -exit flow/picture.tcl > $(RELEASE_1_3)/picture.log 2>&1 || (tail -20 $(RELEASE_1_3)/picture.log; exit 1)
 
