@@ -246,12 +246,14 @@ power-sources: $(RESULTS)/final.def scripts/power_sources.py
 
 # Everything from a clean checkout to GDS, the hand-off views, the project's own checks and the sign-off runs of
 # releases 1.0 to 1.3. Once release 1.0's ECO database stands, its sign-off runs beside the layouts of the later
-# releases, which are built one after the other, and then beside their three sign-off runs, each run taking
-# SIDE_JOBS checks at a time. Release 1.3's failing cases run beside them at two threads.
-SIDE_JOBS ?= 4
+# releases, which are built one after the other, and then beside the sign-off runs of releases 1.1 and 1.2 and release
+# 1.3's failing cases; release 1.3's sign-off run follows alone. Each run takes SIDE_JOBS checks at a time beside the
+# others. Four sign-off runs side by side took more than the 48 GB of memory, and the kernel stopped one of them.
+SIDE_JOBS ?= 5
 
 signoff: $(RESULTS)/eco.odb
 	$(MAKE) -j 2 SIGNOFF_JOBS=$(SIDE_JOBS) signoff-1.0 release-signoffs
+	$(MAKE) signoff-1.3-run
 
 signoff-1.0: $(RESULTS)/final.gds $(SRAM_POWER_VIEWS) power-sources views pair own-checks check-cases
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/acm
@@ -260,7 +262,7 @@ signoff-1.0: $(RESULTS)/final.gds $(SRAM_POWER_VIEWS) power-sources views pair o
 release-signoffs:
 	$(MAKE) release-1.1-checks release-1.1-cases release-1.2-checks release-1.2-cases spare-picture \
 	    release-1.3-checks release-1.3-picture
-	$(MAKE) -j 4 THREADS=2 signoff-1.1-run signoff-1.2-run signoff-1.3-run release-1.3-cases
+	$(MAKE) -j 3 THREADS=2 signoff-1.1-run signoff-1.2-run release-1.3-cases
 
 # worst slack of each port group in each mode, timed on the sign-off run's own layout, parasitics and libraries
 PORT_SLACK = $(RESULTS)/port_slack
