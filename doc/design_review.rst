@@ -465,3 +465,76 @@ out of the macros' halos and of rows without taps. Sign-off skips registers
 whose clock pin is tied when it looks for unclocked registers and crossings.
 The new folder under ``eco/`` stays outside the ECO stage's pattern, so the
 release 1.0 and 1.1 rebuilds are unchanged, and the LEF stays the same.
+
+Review of the release 1.3 change
+--------------------------------
+
+The plan for release 1.3, which changes two functions in the metal and via
+layers alone with release 1.2's spares (a solve or readout is refused while
+integration_complete is 0, and INFO reads version 0x0103), was given with the
+requirements and the released project to a reviewer who had no part in it.
+The reviewer read the RTL, the spare list, the release 1.2 configuration and
+the sign-off command's notes, and ran nothing. The review found two faults,
+and the plan was then changed as each row states.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 8 30 27 22
+
+   * - Finding
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R20 The carried faults never reach the 1.3 sources
+     - serious
+     - The release 1.3 configuration carries the release 1.2 tables, whose
+       six fault entries build with ``make release-1.1-tree``. Sign-off
+       plants each fault in ``rtl/`` and rebuilds only the release 1.1 copy,
+       while the release 1.3 bench reads the release 1.3 copy, made from
+       clean sources. Every fault then passes the bench, and the faults check
+       fails.
+     - Each fault entry of ``signoff/acm_1_3.toml`` builds with
+       ``make release-1.3-tree``, which makes the release 1.1 copy from the
+       planted sources and applies the release 1.3 patch to it.
+     - The faults check of the release 1.3 sign-off run (signoff-10)
+   * - R21 A spare input tied low in an AND position
+     - moderate
+     - The refusal built on an AO22 as op2 + op1·ic_n, with B2 left on the
+       low tie, gives op1·ic_n alone. After a normal integration an abort
+       (opcode 4) decodes as 0 and is refused, so a running operation cannot
+       be stopped, and opcodes 6 and 7 decode as 2 and 3 and are taken. A
+       NAND2 used to invert "with one input tied", as the release 1.2
+       specification's spare table said, gives a constant 1. The edit checked
+       wires, layers and timing but not logic, so the error would surface
+       only at sign-off's equivalence check after a whole build.
+     - An unused input stays on its low tie only where a low input is
+       neutral (a NOR2 input, one input of an OAI22 pair, a whole AO22 or
+       AOI22 pair, an XOR2 or XNOR2 input); any other is joined to a used
+       input of the same gate, and the specification's table now says that
+       a NAND2 inverts with both inputs joined. The edit checks that rule
+       for every gate it uses, and before routing proves its patched netlist
+       equal to the synthesis of the release 1.3 RTL, stopping on a failed or
+       undecided proof.
+     - The edit's tie rule and proof, each with the failing case
+       ``tests/cases/patch_tied_and_input.tcl`` (the refusal's AOI22 with B2
+       left on its tie); the equivalence check of signoff-10
+
+The following cases were worked through the plan and held. An integration
+ends with the operation going idle and integration_complete rising on the same
+edge, so a solve taken in the first idle cycle is taken. An abort as an
+integration ends leaves exactly one of integration_complete and aborted set.
+An aborted solve or readout leaves integration_complete set. A refused solve
+leaves clipped and the latched configuration unchanged. A core reset clears
+integration_complete, and a ``cfg_clk`` reset alone leaves it. Window
+commands use only opcode bits 1 and 0, so forcing bit 2 leaves them alone,
+and opcodes 6 and 7 are refused in every state. The QN-only flops cost at
+most one spare inverter (none was needed). The register port already decodes
+address 0, so the version takes one gate on ``cfg_clk``. The opcode stays a
+qualified crossing, and integration_complete gains a load in its own domain
+only. The patch only lengthens hold paths. No spare flop is used, so no
+``except`` is needed. The base layers and pin labels stay as in release 1.2,
+and with the unchanged nets held, the nets routed again equal the edit's own
+count. Whether the nets that the example cut taps are routed below M5 needed
+the routed layout: the edit lists them, and every net that the patch taps or
+cuts was routed on M1 to M4 in release 1.2.

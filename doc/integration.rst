@@ -20,11 +20,78 @@ the release commit, which gave the same figures. Figures marked *estimate* rest 
 SRAM views, which are characterized at the typical corner only and derated by
 10% at every corner.
 
+Release 1.3
+-----------
+
+Release 1.3 (commit 876d9ff, tag ``v1.3``) is the current release. It is a
+metal-only change of release 1.2: a solve or a readout is refused while
+STATUS integration_complete is 0, and INFO reads version 0x0103 (Titawin-ACM
+ports and registers). It uses two of release 1.2's spares and adds, removes,
+moves and resizes no cell, so the layers below M1, the placement, the fill
+and the taps are release 1.2's. Run
+signoff-10, a ``make signoff`` from a clean clone of the release commit, gave
+SIGNOFF PASS for releases 1.0, 1.2 and 1.3, and release 1.1's sign-off run,
+stopped there for want of memory and made again in the same build folder,
+passed too.
+
+A chip whose base layers were made for release 1.2 takes release 1.3 with new
+masks for these layers only, as ``scripts/gds_layers.py`` found them in the
+GDS of signoff-10 (``build/acm_1_3/reports/masks.txt``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Layer
+     - Change
+   * - M1, V1
+     - The changed nets' vias down to the cell pins
+   * - M2, M3, M4, V2, V3
+     - The wiring of the 11 changed nets that remain
+   * - V4 and above, and every layer below M1
+     - Unchanged
+
+The top must replace these views of release 1.2 with those in
+``build/acm_1_3/views``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - Change in release 1.3
+   * - GDS
+     - The wiring of the changed nets on M1 to M4 and V1 to V3.
+   * - Netlist
+     - spare13_aoi22_1 and spare10_oai22_0 in use, with their new nets
+       ``eco13_opcode2_n`` and ``eco13_read_bit17``; the inverter ``_054447_``
+       drives nothing.
+   * - Liberty (SS, TT, FF)
+     - Written again from the new layout.
+   * - SPEF
+     - Extracted again.
+   * - SDC (func and shift)
+     - The same delays and exceptions.
+
+The LEF holds the same lines as release 1.2's, with the two supply pins
+written first, since release 1.3's database was read from the edit's DEF:
+the pins, their layers and order along the edges, the outline and the
+obstructions are those of releases 1.0 to 1.2. The scan chains and the clock
+tree are release 1.2's. Setup and hold, clock insertion and skew, port skew,
+power and IR drop are as in release 1.2. The port slack of each group is
+within 1 ps of release 1.2's, but for the ``reg_*`` inputs, whose setup slack
+at SS falls by 5.6 ps to +5,147.5 ps on the address path into the version
+gate (the README's port table).
+
+Of the 1,144 spares, 1,142 are unused. ``doc/spares_1_2.txt`` still lists
+them all; spare13_aoi22_1 and spare10_oai22_0 are now in use, and the reach of
+each type over the spares left is 22.3 to 24.8 um, as before (the spare check
+of signoff-10).
+
 Release 1.2
 -----------
 
-Release 1.2 (commit 7d3cfce, tag ``v1.2``) is the current release. It
-adds spare cells for later metal-only changes and changes no function: the
+Release 1.2 (commit 7d3cfce, tag ``v1.2``) adds spare cells for later metal-only changes and changes no function: the
 RTL, the ports and registers and INFO (0x0101) are release 1.1's. Fifty-two
 islands of 22 spares and two tie cells each (1,248 cells) stand in free sites
 over every standard-cell region, so that every placed cell has an unused
@@ -62,6 +129,13 @@ outline and the obstructions are those of releases 1.0 and 1.1. Release 1.2
 has the same worst setup and hold slack, clock insertion and skew, port skew,
 IR drop and power as release 1.1 (runs/signoff-09.rst), and the port slack of
 each group is within 1.5 ps of release 1.1's (the README's second table).
+
+.. image:: ../runs/acm_1_2_spares.png
+   :width: 300
+
+Release 1.2's 52 spare islands (red) over the macros (grey) and the placed
+cells (blue), drawn by ``make spare-picture`` from the final layout of run
+signoff-09.
 
 ``doc/spares_1_2.txt`` lists every spare and tie cell with its island, cell
 type and centre in um from the block's south-west corner as drawn. It is a
@@ -589,8 +663,9 @@ in them, and the memories are not.
 
 Release 1.1 adds two flops to chain 7 (242 flops), one to chain 1 (1,814)
 and one to chain 6 (1,815), each between two flops of its own clock leaf
-(signoff-08). Release 1.2 keeps these chains. Its 104 spare flops stay outside
-them while unused, with every input tied low.
+(signoff-08). Releases 1.2 and 1.3 keep these chains. The 104 spare flops stay
+outside them while unused, with every input tied low, and release 1.3 uses
+none of them.
 
 In shift mode both clocks run at 100 MHz with ``scan_en`` at 1, and a full
 load takes 1,814 cycles (18.1 us), 1,815 in release 1.1. The chains were stitched again in
@@ -863,7 +938,10 @@ there.
 Release 1.1 moves the ``reg_*`` inputs' setup slack from +5,181.1 to
 +5,153.1 ps, because ``reg_addr`` now also feeds the decode of STATUS bit 11
 and INFO bit 16. Every other figure moves by at most 1.5 ps, and the worst
-hold of each group at FF by at most 0.4 ps.
+hold of each group at FF by at most 0.4 ps. Release 1.3 moves it again, to +5,147.5 ps,
+because ``reg_addr`` also feeds the version gate of INFO bit 17; every other
+figure of release 1.3 is within 1 ps of release 1.2's (the README gives the
+table).
 
 In the two-instance comparison the channel is one ``BUFx4_ASAP7_75t_L`` a bit
 with 300 ps assigned at every corner, because the requirements give its delay
@@ -923,16 +1001,25 @@ The release signed off, and none of these items is a sign-off failure.
      - eco-02
    * - Release 1.1 bench
      - The bench checks bit 11 on every STATUS read, and the extremes run
-       drives the clamp's edge through the RTL (cross entries landing on
-       32,767 and -32,768 and on 32,768 and -32,769 at SHIFT 0, ties at
-       SHIFT 1) and clamps on the last entry read only, in S() and in sat16.
-       A clamp that reached STATUS up to 16 core cycles after busy falls
-       would still pass every run (RTL copies delayed by 4, 8 and 16 cycles
-       passed; 32 cycles failed the last-entry readout). The edge is not
-       driven on an autocorrelation, at SHIFT 2 or more, or with ZI landing
-       exactly on 32,767, and the first STATUS read after a core reset is
+       drives the clamp's edge through the RTL on cross entries and
+       autocorrelations, at SHIFT 0, 1 and 2, and with ZI and ZQ landing on
+       32,767 and -32,768 and one past each. An assertion at the core's own
+       clipped and busy registers fails a clamp that is set after the cycle
+       in which busy falls (an RTL copy 4 cycles late failed it), but it runs
+       only in ``make release-1.1-bench`` and CI, because sign-off's bench may
+       not refer into the design; sign-off's own bench still passes RTL copies
+       up to 16 cycles late. The first STATUS read after a core reset is
        exempt, as for bits 0 to 7.
-     - signoff-09
+     - eco-04, signoff-10
+   * - Release 1.3 change
+     - The release 1.3 bench can no longer see at the ports that the banks
+       keep their entries across a core reset, because a readout now needs a
+       new integration, which replaces them. The check that a solve taken in
+       the core's first idle cycle is taken uses the same probes as above.
+       The edit's proof and sign-off's equivalence compare with scan_en at 0;
+       the chains are checked by the scan shift simulation. The version gate
+       leaves the old inverter of read data bit 17 in place with no load.
+     - eco-04, signoff-10
    * - Release 1.2 spares
      - Fifty-two islands were needed for the 25 um reach, not the 40 of the
        plan, and the BUF type's worst reach is 24.8 um. The spare check

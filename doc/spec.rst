@@ -11,11 +11,13 @@ module ``acm``, and nothing inside it is hardened separately. Its ports,
 registers, commands and number formats are specified in Titawin-ACM ports and
 registers.
 
-This document describes release 1.2. Release 1.1 added a sticky clamp flag
+This document describes release 1.3. Release 1.1 added a sticky clamp flag
 (STATUS bit 11) to release 1.0 as a functional ECO on the signed-off layout
-(sections Clamp flag and Repair after routing), and release 1.2 adds spare
-cells to the layout of release 1.1 with no change of function (section Spare
-cells). Sizes, floorplan, clock tree and scan figures are those measured on
+(sections Clamp flag and Repair after routing), release 1.2 added spare cells
+to the layout of release 1.1 with no change of function (section Spare
+cells), and release 1.3 refuses a solve or readout without a complete
+integration as a change in the metal layers of release 1.2 alone (section
+Metal-only change). Sizes, floorplan, clock tree and scan figures are those measured on
 release 1.0 unless a section says otherwise.
 
 Block structure
@@ -1015,7 +1017,7 @@ holds 22 spares and two tie cells:
      - Use in a patch
    * - ``NAND2x1_ASAP7_75t_L``
      - 4
-     - gating, inversion with one input tied
+     - gating, inversion with both inputs joined
    * - ``NOR2x1_ASAP7_75t_L``
      - 4
      - gating, inversion with one input tied
@@ -1094,7 +1096,11 @@ chains, and any other flop outside them fails it.
 
 A metal-only change that uses spares disconnects their inputs from the tie
 nets and wires them to the patch, which changes only the metal and via
-layers. A spare flop used as a register takes its clock pin off the tie and
+layers. The ties are low, so an input that the patch does not use may stay
+on its tie only where a low input is neutral: a NOR2 input, one input of an
+OAI22 pair, a whole AO22 or AOI22 pair, or an XOR2 or XNOR2 input. Any other
+unused input is joined to a used input of the same gate, so a NAND2 inverts
+with both inputs joined. A spare flop used as a register takes its clock pin off the tie and
 onto a nearby ungated leaf of its clock, free of SRAM clock chains and port
 registers, and is stitched into a chain of that clock between two flops of the
 same leaf, never at a chain end, as the release 1.1 edit did. The clock and
@@ -1123,6 +1129,88 @@ ports, pins, pin order, outline, placement and clock tree. The clock tree
 item counts every added flop as a sink, whatever drives its clock pin, so the
 spares' prefix stands under ``except`` with that reason. Its goals bound the
 cells added and the nets routed again, each with its estimate in the file.
+
+Metal-only change
+-----------------
+
+Release 1.3 is the first change made with the spares. A solve or a readout is
+refused while STATUS integration_complete is 0, and INFO reads version 0x0103
+(the interface document gives the rule). Both changes are made in the metal
+and via layers below M5, so a chip whose base layers were made for release 1.2
+takes release 1.3 with new masks for M1 to M4 and V1 to V3 only.
+
+The source patch ``eco/release_1_3/source.patch`` is applied after release
+1.1's to a copy of the sources. It changes the core's command decode and the
+version constant of the RTL, the model's version, and the testbench. The
+synthesis of the patched RTL is the reference of the edit's proof and of
+sign-off's equivalence check. The layout is not synthesized again.
+
+The netlist change was worked out by hand from release 1.2's netlist
+(``eco/release_1_3/patch_list.tcl``) and takes two spares:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Spare
+     - Output net
+     - Function
+   * - ``spare13_aoi22_1``
+     - ``eco13_opcode2_n``
+     - The complement of opcode bit 2 as the decode of solve and readout
+       reads it, forced low for opcodes 2 and 3 while integration_complete
+       is 0: ~(op[2] | op[1]·~integration_complete). Opcodes 2 and 3 then
+       decode as 6 and 7, which are refused in every state. The abort
+       decode needs op[1] low and keeps the old net. B1 and B2 are joined
+       to op[2].
+   * - ``spare10_oai22_0``
+     - ``eco13_read_bit17``
+     - The D input of read data bit 17, ~(~old · address ≠ 0), which sets
+       the bit while the address is 0 (INFO). The old value's inverter is
+       left without a load. B2 stays on its tie, a neutral OR input.
+
+Each spare is the nearest unused one of its type, about 20 um from the logic
+that it joins (islands 13 and 10). Every net that the patch taps or cuts was
+routed on M1 to M4 in release 1.2.
+
+The edit (``make release-1.3-edit``) runs in ``build/acm_1_3/`` on a copy of
+release 1.2's final, filled database and adds, removes, moves and resizes no
+cell. ``patch.tcl`` checks that each spare is unused and that every input left
+on a tie is one where a low input is neutral, moves the inputs from the tie
+net to the patch nets and the loads onto the gate's output, takes a net left
+without loads off its driver, lists each changed net with the layers and
+length of its old wiring, fails if any of them was wired on V4 or above, and
+writes the patched netlist. The equivalence tool then proves that netlist
+equal to the synthesis of the release 1.3 RTL, register by register, and the
+edit stops on a failed or undecided proof. ``route.tcl`` routes the changed
+nets on M2 to M4 in a scratch session from the patched DEF, in which every
+other net is special with its wiring as special wires, so that the router can
+neither move nor reroute it. ``splice.py`` copies the changed nets' wiring
+into the patched DEF and fails if anything outside those nets differs from
+release 1.2's DEF. ``check.tcl`` fails on a changed net routed on a held layer
+or a router violation, and ``timing.tcl`` times the layout with OpenROAD's
+extraction at every corner in both modes and fails on a negative setup or hold
+slack or a slew, capacitance or fanout violation. No repair runs, since it
+would add or resize cells; a failing path would be met by another island, tap
+or cut. The final checks, GDS, views, two-instance comparison, spare check and
+own checks then run as for the other releases, with no ECO stage and no fill.
+``scripts/gds_layers.py`` compares the GDS of releases 1.2 and 1.3 layer by
+layer, writes the layers that differ (the masks to make) and fails on a
+difference outside M1 to M4 and V1 to V3.
+
+Failing cases show each check: a patch that leaves an AOI22 input in an AND
+position on its tie (the tie rule and the proof), a patch that taps a net
+wired on M5, an unchanged net whose wire moved, a gate taken from an island
+200 um away that misses setup, and a GDS with a shape added on M5.
+
+Release 1.3 is signed off by ``signoff/acm_1_3.toml``. It carries the tables
+of the release 1.2 configuration, points its design and bench at the release
+1.3 copy and its equivalence reference at that copy's synthesis, and builds
+the release 1.3 copy in every fault entry. Its ``[frozen]`` table starts from
+release 1.2's final layout, keeps the ports, pins, pin order, outline,
+placement, base layers and clock tree, and holds V4, M5, V5, M6, V6 and M7.
+Its goals allow no cell added, removed, resized or moved, and no more nets
+routed again than the edit's own count of changed nets.
 
 Threshold voltages
 ------------------
@@ -1165,7 +1253,8 @@ The release 1.1 edit adds 464 cells (367 of logic, 93 buffers on the nets
 that the logic reads, and 4 flops) and the ECO stage 2 hold buffers, so the
 layout of release 1.1 has 55,199 cells (runs/eco-02.rst). Release 1.2's spare
 islands add 1,248 cells and the ECO stage none, so its layout has 56,447 cells
-at 54.4% utilization (runs/eco-03.rst).
+at 54.4% utilization (runs/eco-03.rst). Release 1.3 wires two spares in and adds
+no cell (runs/eco-04.rst).
 
 Two-instance comparison
 -----------------------
