@@ -208,3 +208,26 @@ this table. A change to rtl/ after the RTL freeze has a record of its own: rtl-0
      - sign-off drc pass
      - 21,372
      - signoff-09.rst
+   * - eco-04
+     - 49cb5ac
+     - release 1.3 metal-only edit on release 1.2's final database, finish without fill, views, comparison, mask list,
+       spare check, own checks and failing cases, and a sign-off run of release 1.3 with ``--record`` (SIGNOFF PASS)
+     - 56,447
+     - +41.6
+     - 0
+     - +6.1 (FF)
+     - not run
+     - sign-off drc pass
+     - 21,372
+     - eco-04.rst
+   * - signoff-10
+     - 876d9ff
+     - make signoff from a clean clone of release 1.3: SIGNOFF PASS for releases 1.0, 1.1, 1.2 and 1.3
+     - 56,447
+     - +41.6
+     - 0
+     - +6.1 (FF)
+     - not run
+     - sign-off drc pass
+     - 21,372
+     - signoff-10.rst
