@@ -28,5 +28,6 @@ equivalence = cd $$(realpath $(EQUIV_DIR)) && eqcheck --config job.yaml
 synthesize_logic = gatesyn --no-guess tools/synth_logic.tcl $(1) $(2) $(3) $(4)
 
 # equivalence of an edited netlist with a synthesized one, register by register: folder, golden, candidate
-patch_proof_job = tclsh tools/eqcheck/patch_job.tcl $(1) $(2) $(3) $(THREADS) $(EQUIV_LIBS)
+PATCH_PROOF_INPUTS = tools/eqcheck/patch_job.tcl
+patch_proof_job = tclsh $(PATCH_PROOF_INPUTS) $(1) $(2) $(3) $(THREADS) $(EQUIV_LIBS)
 patch_proof = cd $$(realpath $(1)) && eqcheck --config job.yaml
