@@ -47,7 +47,7 @@ $(RELEASE_1_3)/synth.v: $(RELEASE_1_3_RTL) $(SDC_ALL) $(SYNTH_SCRIPT) tools/tool
 # the release 1.3 RTL, the changed nets routed in a scratch session with every other net held, their wiring spliced
 # into the patched DEF and compared with release 1.2's, and the result timed at every corner in both modes.
 RELEASE_1_3_EDIT_INPUTS = $(addprefix $(RELEASE_1_3_DIR)/,patch.tcl patch_list.tcl route.tcl splice.py check.tcl timing.tcl) \
-                          flow/settings.tcl flow/corners.tcl flow/extract.tcl tools/eqcheck/patch_job.tcl $(SDC_ALL) \
+                          flow/settings.tcl flow/corners.tcl flow/extract.tcl $(PATCH_PROOF_INPUTS) $(SDC_ALL) \
                           $(RELEASE_1_3)/synth.v $(RELEASE_1_2)/final.def
 patch_release_1_3 = BUILD_DIR=$(abspath $(1)) $(call layout_in,$(1),patch,$(RELEASE_1_3_DIR)/patch.tcl)
 route_release_1_3 = BUILD_DIR=$(abspath $(1)) $(call layout_in,$(1),route,$(RELEASE_1_3_DIR)/route.tcl)
