@@ -38,14 +38,16 @@ read_rtl -top acm -parameter LANES=$lanes $sources
 
 # 5% more on register paths than the constraints ask, because placement stretched the lane accumulator chains by
 # about that much
-set_layout_estimate -figures {derate 0.05}
+set_layout_estimate -figures [concat {derate 0.05} [expr {[info exists ::env(SYNTH_FIGURES)] ? $::env(SYNTH_FIGURES) : {}}]]
 read_sdc -read_dir /opt/signoff $sdc
 
 # clock gates placed by hand stay, also those whose enable synthesis finds constant
 set_dont_touch [get_cells *.u_cell]
 
 # leave out rewrites that the equivalence check cannot follow, and keep the stages as its hints
-synthesize -provable -stages $result_dir/synth_stages
+# a speed grade may ask for more effort
+set effort [expr {[info exists ::env(SYNTH_EFFORT)] ? $::env(SYNTH_EFFORT) : "medium"}]
+synthesize -provable -effort $effort -stages $result_dir/synth_stages
 
 write_netlist $result_dir/synth.v
 report_results > $result_dir/synth_results.txt
