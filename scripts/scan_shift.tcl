@@ -33,8 +33,8 @@ if {[info exists ::env(CHECK_CASE)]} {
   source $::env(CHECK_CASE)
 }
 
-# An instance that shares its name with a net is renamed, because Verilator refuses the pair. The router's buffers
-# can be named so, and instance names play no part in the shift.
+# An instance that shares its name with a net is renamed, because the language puts both in one name space. The
+# router's buffers can be named so, and instance names play no part in the shift.
 set nets {}
 foreach {match name} [regexp -all -inline -line {^\s*wire\s+(\S+)\s*;} $text] {
   dict set nets $name 1
@@ -56,71 +56,54 @@ if {$renamed > 0} {
   puts "$renamed instances renamed apart from their nets"
 }
 
-# combinational cells from the kit's slow Liberty, for every threshold flavor
-set cell_models [file join $work_dir cells.v]
-set liberty {}
-foreach group {AO INVBUF OA SIMPLE} {
-  foreach vt {LVT SLVT RVT} {
-    set file [lindex [glob [file join $platform_dir lib NLDM asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]] 0]
-    set plain [file join $work_dir [file rootname [file tail $file]]]
-    if {[file extension $file] eq ".gz"} {
-      exec gzip -dc $file > $plain
-    } else {
-      file copy -force $file $plain
-    }
-    lappend liberty $plain
+# the kit's cell models
+set kit_models {}
+foreach group {AO INVBUF OA SEQ SIMPLE} {
+  set found [glob -nocomplain [file join $platform_dir verilog stdcell asap7sc7p5t_${group}_RVT_*.v]]
+  if {[llength $found] != 1} {
+    fail "the kit has no single cell model file for $group"
   }
+  lappend kit_models {*}$found
 }
-set commands [join [lmap file $liberty { list read_liberty -ignore_miss_func $file }] "; "]
-exec yosys -q -p "$commands; write_verilog -noattr $cell_models" >@ stdout 2>@ stderr
 
-# the kit's sequential models do not build in Verilator, so these follow the Liberty functions
-set sequential_models [file join $work_dir sequential_cells.sv]
-set out [open $sequential_models w]
-foreach cell [lsort -unique [regexp -all -inline {\m(?:SDFHx\d|DFFASRHQNx1|ICGx\d)_ASAP7_75t_[A-Z]+\M} $text]] {
-  switch -glob $cell {
-    SDFH* {
-      puts $out "module $cell (output logic QN, input logic D, input logic SE, input logic SI, input logic CLK);"
-      puts $out "  always_ff @(posedge CLK) QN <= !(SE ? SI : D);"
-      puts $out "endmodule"
-    }
-    DFFASRHQN* {
-      puts $out "module $cell (output logic QN, input logic D, input logic RESETN, input logic SETN, input logic CLK);"
-      puts $out "  logic state;"
-      puts $out "  always_ff @(posedge CLK or negedge RESETN or negedge SETN)"
-      puts $out "    if (!RESETN) state <= 1'b0;"
-      puts $out "    else if (!SETN) state <= 1'b1;"
-      puts $out "    else state <= D;"
-      puts $out "  assign QN = !state;"
-      puts $out "endmodule"
-    }
-    ICG* {
-      puts $out "module $cell (output logic GCLK, input logic ENA, input logic SE, input logic CLK);"
-      puts $out "  logic open_gate;"
-      puts $out "  always_latch if (!CLK) open_gate = ENA | SE;"
-      puts $out "  assign GCLK = CLK & open_gate;"
-      puts $out "endmodule"
-    }
+# The kit models its regular threshold alone. The LVT and SLVT cells share its functions, so a copy of the models is
+# made for each of them, with the cell names changed and the shared primitives left out.
+set cell_models $kit_models
+foreach flavor {L SL} {
+  set copy [file join $work_dir cells_$flavor.v]
+  set out [open $copy w]
+  foreach file $kit_models {
+    set in [open $file]
+    set models [read $in]
+    close $in
+    regsub -all {(?w)^primitive.*?^endprimitive[^\n]*\n} $models {} models
+    puts $out [regsub -all {_ASAP7_75t_R\M} $models _ASAP7_75t_$flavor]
   }
+  close $out
+  lappend cell_models $copy
 }
-close $out
 
-# build and shift
-set sources [list $cell_models $sequential_models \
+# shift from an unknown state
+set sources [list {*}$cell_models \
   [file join $project_dir tb models fakeram_256x128.sv] [file join $project_dir tb models fakeram_256x64.sv] \
   $netlist [file join $script_dir acm_scan_shift.sv]]
-set build_log [file join $work_dir build.log]
-if {[catch {
-  exec verilator --binary --timing --timescale 1ns/1ps -j 4 -O1 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN --x-initial unique \
-    --x-assign unique --top-module acm_scan_shift --Mdir [file join $work_dir obj] -o scan_shift {*}$sources \
-    > $build_log 2>@1
-} message]} {
-  fail "the netlist did not build, see $build_log"
+set plusargs [lmap {chain length} $lengths { string cat +length $chain = $length }]
+set log [file join $work_dir simulation.log]
+file delete $log
+set status [catch {
+  exec tclsh [file join $project_dir tools gate_simulation.tcl] $log acm_scan_shift {*}$sources {*}$plusargs 2>@1
+} message]
+set lines {}
+if {[file exists $log]} {
+  set in [open $log]
+  set lines [split [string trimright [read $in]] \n]
+  close $in
 }
-set plusargs [lmap {chain length} $lengths { list +length$chain=$length }]
-catch {exec [file join $work_dir obj scan_shift] +verilator+rand+reset+2 {*}$plusargs 2>@1} output
-set lines [split $output \n]
-puts [join [lsearch -all -inline -not -glob $lines "- *"] \n]
+if {$status != 0} {
+  puts [join [lrange $lines end-5 end] \n]
+  fail "the simulation did not end normally ($message), see $log"
+}
+puts [join [lsearch -all -inline -regexp $lines {^(chain \d|scan shift)}] \n]
 if {[lsearch -exact $lines "scan shift: PASS"] < 0} {
   fail "the shift did not pass"
 }
