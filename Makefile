@@ -8,6 +8,7 @@ PLATFORM_DIR ?= $(realpath $(FLOW_HOME)/platforms/asap7)
 RESULTS = $(BUILD)/acm
 RTL = $(sort $(wildcard rtl/*.sv))
 SDC_FUNC = constraints/acm_func.sdc
+SDC_SHIFT = constraints/acm_shift.sdc
 SDC_ALL = $(wildcard constraints/*.sdc)
 
 FLOORPLAN_SCRIPT = flow/floorplan.tcl
@@ -18,16 +19,17 @@ ECO_SCRIPT = flow/eco.tcl
 FINISH_SCRIPT = flow/finish.tcl
 GDS_SCRIPT = flow/gds.py
 # each stage depends on the scripts it sources, so that editing a later stage keeps the earlier databases
-FLOORPLAN_DEPS = flow/settings.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl
-PLACE_DEPS = flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl flow/scan_procs.tcl
-CTS_DEPS = flow/settings.tcl flow/corners.tcl flow/cts.tcl flow/scan_reorder.tcl flow/scan_procs.tcl $(wildcard tools/hooks/cts.tcl)
-ROUTE_DEPS = flow/settings.tcl flow/corners.tcl flow/route.tcl $(wildcard tools/hooks/route.tcl)
-ECO_DEPS = flow/settings.tcl flow/corners.tcl flow/eco.tcl flow/extract.tcl $(wildcard tools/hooks/eco.tcl) $(sort $(wildcard eco/*.tcl))
-FINISH_DEPS = flow/settings.tcl flow/corners.tcl flow/finish.tcl
+FLOORPLAN_DEPS = flow/settings.tcl $(GRADE_SETTINGS) $(OUTLINE_DEF) flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl
+PLACE_DEPS = flow/settings.tcl $(GRADE_SETTINGS) flow/place.tcl flow/scan_stitch.tcl flow/scan_procs.tcl
+CTS_DEPS = flow/settings.tcl $(GRADE_SETTINGS) flow/corners.tcl flow/cts.tcl flow/scan_reorder.tcl flow/scan_procs.tcl $(wildcard tools/hooks/cts.tcl)
+ROUTE_DEPS = flow/settings.tcl $(GRADE_SETTINGS) flow/corners.tcl flow/route.tcl $(wildcard tools/hooks/route.tcl)
+ECO_DEPS = flow/settings.tcl $(GRADE_SETTINGS) flow/corners.tcl flow/eco.tcl flow/extract.tcl $(wildcard tools/hooks/eco.tcl) $(sort $(wildcard eco/*.tcl))
+FINISH_DEPS = flow/settings.tcl $(GRADE_SETTINGS) flow/corners.tcl flow/finish.tcl
 EQUIV_NETLIST = $(RESULTS)/place.v
 
 BENCH_TOP = acm_tb
 BENCH_SOURCES = model/acm_model_pkg.sv $(sort $(wildcard tb/models/*.sv)) $(RTL) tb/acm_pins.sv tb/acm_bench_pkg.sv tb/acm_tb.sv
+BENCH_PERIOD_NS ?= 1
 BENCH_RUNS = workload core_reset cfg_reset stalls two_solves framing overrun commands strips.1 strips.2 strips.3 extremes
 
 SIGNOFF_CONFIG = signoff/acm.toml
@@ -38,6 +40,14 @@ include tools/tools.mk
 export PLATFORM_DIR
 export BUILD_DIR = $(abspath $(RESULTS))
 export SDC_FILE = $(abspath $(SDC_FUNC))
+export SHIFT_SDC_FILE = $(abspath $(SDC_SHIFT))
+# a speed grade's own settings and the released layout whose outline and pins it keeps; both unset for releases 1.x
+ifneq ($(GRADE_SETTINGS),)
+export GRADE_SETTINGS := $(abspath $(GRADE_SETTINGS))
+endif
+ifneq ($(OUTLINE_DEF),)
+export OUTLINE_DEF := $(abspath $(OUTLINE_DEF))
+endif
 export THREADS
 export FLOW_HOME
 
@@ -117,7 +127,7 @@ bench: $(addprefix $(RESULTS)/bench/,$(addsuffix .log,$(BENCH_RUNS)))
 
 $(RESULTS)/bench/%.log: $(BENCH_SOURCES) tools/tools.mk
 	mkdir -p $(@D)
-	$(simulate) +test=$(basename $*) $(if $(suffix $*),+seed=$(subst .,,$(suffix $*))) +period_ns=1 > $@.part 2> $(@:.log=.messages) \
+	$(simulate) +test=$(basename $*) $(if $(suffix $*),+seed=$(subst .,,$(suffix $*))) +period_ns=$(BENCH_PERIOD_NS) > $@.part 2> $(@:.log=.messages) \
 	    || (tail -20 $@.part $(@:.log=.messages); exit 1)
 	tail -n 1 $@.part | grep -qx 'BENCH PASS' && ! grep -q 'BENCH FAIL' $@.part || (tail -20 $@.part; exit 1)
 	mv $@.part $@

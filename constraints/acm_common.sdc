@@ -22,10 +22,16 @@ set_load 8 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 
+# one bound for the resets and crossings in both modes, the functional core_clk period unless a speed grade sets
+# acm_bound ahead of this file
+if {![info exists ::acm_bound]} {
+    set ::acm_bound 1000
+}
+
 # resets
 # The reset pins assert asynchronously and are released through a synchronizer in each domain, so they have no
 # launching clock. The bound keeps them within one core_clk period of the synchronizers.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n cfg_rst_n}]
+set_max_delay $::acm_bound -ignore_clock_latency -from [get_ports {core_rst_n cfg_rst_n}]
 # removal is the synchronizer's job rather than a hold check
 set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}]
 
@@ -33,8 +39,8 @@ set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}]
 # Every crossing is a two-flop synchronizer or a word that is held stable while a four-phase request passes one.
 # Bounding the data to one core_clk period keeps it settled before the synchronized request samples it, whichever
 # side receives.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cfg_clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+set_max_delay $::acm_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+set_max_delay $::acm_bound -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks core_clk]
 # hold between the unrelated clocks has no meaning
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]

@@ -1,5 +1,8 @@
-# clocks, shared by both instances
-create_clock -name core_clk -period 1000 [get_ports core_clk]
+# clocks, shared by both instances, at the block's functional period
+if {![info exists ::acm_core_period]} {
+    set ::acm_core_period 1000
+}
+create_clock -name core_clk -period $::acm_core_period [get_ports core_clk]
 create_clock -name cfg_clk -period 10000 [get_ports cfg_clk]
 set_propagated_clock [all_clocks]
 set_clock_uncertainty -setup 30 [get_clocks {core_clk cfg_clk}]
@@ -46,9 +49,9 @@ foreach side {first second} {
 
   set core_scan_in [lmap chain {0 1 2 3 4 5 6} { get_ports "${side}_scan_in\[$chain\]" }]
   set core_scan_out [lmap chain {0 1 2 3 4 5 6} { get_ports "${side}_scan_out\[$chain\]" }]
-  set_input_delay -clock core_clk -max 400 $core_scan_in
+  set_input_delay -clock core_clk -max [expr {0.4 * $::acm_core_period}] $core_scan_in
   set_input_delay -clock core_clk -min 0 $core_scan_in
-  set_output_delay -clock core_clk -max 400 $core_scan_out
+  set_output_delay -clock core_clk -max [expr {0.4 * $::acm_core_period}] $core_scan_out
   set_output_delay -clock core_clk -min 0 $core_scan_out
   set_input_delay -clock cfg_clk -max 4000 [get_ports "${side}_scan_in\[7\]"]
   set_input_delay -clock cfg_clk -min 0 [get_ports "${side}_scan_in\[7\]"]
@@ -57,7 +60,7 @@ foreach side {first second} {
 }
 
 # crossings inside each instance, bounded as in the block
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cfg_clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+set_max_delay $::acm_core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+set_max_delay $::acm_core_period -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]

@@ -118,11 +118,9 @@ proc sram_leads {sram means} {
 
 # Each SRAM hangs on a net of the ungated tree through a short chain of buffers of its own, one for every
 # sram_step microns of the way, since a long lone wire on the lower layers is far too slow. The net and the buffer size
-# are chosen by measurement so that the macro's clock leads its pin registers' by 20 to 40 ps at every corner, which
-# covers most of the macro's 55 ps of hold without delay cells on its 1,300 inputs. Once repair has run, only the
+# are chosen by measurement so that the macro's clock leads its pin registers' by the lead window of the settings
+# at every corner (20 to 40 ps in the released flow), which covers most of the macro's 55 ps of hold without delay cells on its 1,300 inputs. Once repair has run, only the
 # size is chosen again, so that the chain keeps its legal places.
-set sram_lead_low 20.0
-set sram_lead_high 40.0
 set sram_reach 40.0
 set sram_step 35.0
 # sign-off allows 60 ps at a clock pin at the typical corner; routed wires add about 10 ps to the estimate
@@ -326,7 +324,6 @@ estimate_parasitics -placement
 # checks against the clock targets
 set max_insertion 350.0
 set max_skew 80.0
-set max_port_offset 50.0
 if {[catch {check_placement -verbose -report_file_name [file join $report_dir cts_placement.rpt]} message]} {
   lappend failures "placement: $message"
 }
@@ -340,7 +337,7 @@ foreach line $clock_lines {
 }
 set port_lines [port_summary cts]
 foreach line $port_lines {
-  if {[regexp {farthest +([-+0-9.]+) ps} $line match offset] && abs($offset) > $max_port_offset} {
+  if {[regexp {farthest +([-+0-9.]+) ps} $line match offset] && abs($offset) > $port_offset_limit} {
     lappend failures "clock: $line"
   }
 }

@@ -66,6 +66,50 @@ set core_width [snap [expr {$die_width - 2.0 * $margin_x}] $site_width]
 set core_height [snap [expr {$core_target / $core_width}] $row_height]
 set die_width [expr {$core_width + 2.0 * $margin_x}]
 set die_height [expr {$core_height + 2.0 * $margin_y}]
+
+# A grade that takes a released macro's place reads the die, the core and the pins of that release's final DEF.
+# The core is the bounding box of its rows.
+if {$outline_def ne ""} {
+  set dbu [$block getDbUnitsPerMicron]
+  set released_pins {}
+  set row_box {}
+  set in [open $outline_def]
+  set pin ""
+  while {[gets $in line] >= 0} {
+    if {[regexp {^DIEAREA \( 0 0 \) \( (\d+) (\d+) \)} $line match x y]} {
+      set die_width [expr {double($x) / $dbu}]
+      set die_height [expr {double($y) / $dbu}]
+    } elseif {[regexp {^ROW \S+ \S+ (\d+) (\d+) \S+ DO (\d+) BY 1 STEP (\d+)} $line match x y count step]} {
+      set right [expr {$x + $count * $step}]
+      if {$row_box eq ""} {
+        set row_box [list $x $y $right $y]
+      }
+      lassign $row_box x0 y0 x1 y1
+      set row_box [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $right)}] [expr {max($y1, $y)}]]
+    } elseif {[regexp {^\s+- (\S+) \+ NET \S+ \+ DIRECTION \S+ \+ USE SIGNAL} $line match name]} {
+      set pin $name
+    } elseif {$pin ne "" && [regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line match layer x0 y0 x1 y1]} {
+      set shape [list $layer $x0 $y0 $x1 $y1]
+    } elseif {$pin ne "" && [regexp {\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) N ;} $line match x y]} {
+      lassign $shape layer x0 y0 x1 y1
+      dict set released_pins $pin [list $layer [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]]
+      set pin ""
+    } elseif {[string match "END PINS*" $line]} {
+      break
+    }
+  }
+  close $in
+  if {![info exists die_width] || $row_box eq "" || [dict size $released_pins] == 0} {
+    error "$outline_def gives no die, rows or signal pins"
+  }
+  lassign $row_box x0 y0 x1 y1
+  set margin_x [expr {double($x0) / $dbu}]
+  set margin_y [expr {double($y0) / $dbu}]
+  set core_width [expr {double($x1 - $x0) / $dbu}]
+  set core_height [expr {double($y1 - $y0) / $dbu + $row_height}]
+  puts [format "floorplan: die, core and %d signal pins from %s" [dict size $released_pins] $outline_def]
+}
+
 initialize_floorplan -site $site_name \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
@@ -141,81 +185,102 @@ foreach inst $macros {
   $inst setPlacementStatus FIRM
 }
 
-# stream pins on matched tracks, in on the west edge and out on the east edge
-set layer [[ord::get_db_tech] findLayer $stream_layer]
-set track_grid [$block findTrackGrid $layer]
-set track_start [microns [lindex [$track_grid getGridY] 0]]
-set track_pitch [expr {[microns [lindex [$track_grid getGridY] 1]] - $track_start}]
-set stream_bits {}
-foreach {bus width} {data 64 band 3} {
-  for {set bit 0} {$bit < $width} {incr bit} {
-    lappend stream_bits "${bus}\[$bit\]"
-  }
-}
-lappend stream_bits sos valid
-set step [expr {$stream_step_tracks * $track_pitch}]
-set first_y [expr {$corridor_middle - $step * ([llength $stream_bits] - 1) / 2.0}]
-set first_y [expr {$track_start + round(($first_y - $track_start) / $track_pitch) * $track_pitch}]
-set index 0
-foreach bit $stream_bits {
-  set y [expr {$first_y + $index * $step}]
-  place_pin -pin_name stream_in_$bit -layer $stream_layer -location [list 0 $y] -force_to_die_boundary
-  place_pin -pin_name stream_out_$bit -layer $stream_layer -location [list $die_width $y] -force_to_die_boundary
-  incr index
-}
-
-# north pins: the groups in a row around the middle, scan pins above the chains that they serve
-set layer [[ord::get_db_tech] findLayer $north_layer]
-set track_grid [$block findTrackGrid $layer]
-set track_start [microns [lindex [$track_grid getGridX] 0]]
-set track_pitch [expr {[microns [lindex [$track_grid getGridX] 1]] - $track_start}]
-set step [expr {$north_step_tracks * $track_pitch}]
-set north_pins {}
-foreach group $north_groups {
-  foreach pattern $group {
-    foreach bterm [lsort -dictionary [lmap term [$block getBTerms] { $term getName }]] {
-      if {[string match $pattern $bterm] && $bterm ni $north_pins} {
-        lappend north_pins $bterm
-      }
+if {$outline_def eq ""} {
+  # stream pins on matched tracks, in on the west edge and out on the east edge
+  set layer [[ord::get_db_tech] findLayer $stream_layer]
+  set track_grid [$block findTrackGrid $layer]
+  set track_start [microns [lindex [$track_grid getGridY] 0]]
+  set track_pitch [expr {[microns [lindex [$track_grid getGridY] 1]] - $track_start}]
+  set stream_bits {}
+  foreach {bus width} {data 64 band 3} {
+    for {set bit 0} {$bit < $width} {incr bit} {
+      lappend stream_bits "${bus}\[$bit\]"
     }
   }
-}
-set span [expr {$step * ([llength $north_pins] - 1)}]
-set first_x [expr {$track_start + round(($die_width / 2.0 - $span / 2.0 - $track_start) / $track_pitch) * $track_pitch}]
-set used {}
-foreach pin $north_pins {
-  set x [expr {$first_x + [llength $used] * $step}]
-  place_pin -pin_name $pin -layer $north_layer -location [list $x $die_height] -force_to_die_boundary
-  lappend used $x
-}
+  lappend stream_bits sos valid
+  set step [expr {$stream_step_tracks * $track_pitch}]
+  set first_y [expr {$corridor_middle - $step * ([llength $stream_bits] - 1) / 2.0}]
+  set first_y [expr {$track_start + round(($first_y - $track_start) / $track_pitch) * $track_pitch}]
+  set index 0
+  foreach bit $stream_bits {
+    set y [expr {$first_y + $index * $step}]
+    place_pin -pin_name stream_in_$bit -layer $stream_layer -location [list 0 $y] -force_to_die_boundary
+    place_pin -pin_name stream_out_$bit -layer $stream_layer -location [list $die_width $y] -force_to_die_boundary
+    incr index
+  }
 
-# each scan pair takes the free slots nearest the middle of its chain's strip
-proc free_pair {target used step} {
-  for {set k 0} {$k < 1000} {incr k} {
-    foreach x [list [expr {$target - $k * $step}] [expr {$target + $k * $step}]] {
-      set clear 1
-      foreach other $used {
-        if {abs($other - $x) < $step - 1e-6 || abs($other - $x - $step) < $step - 1e-6} {
-          set clear 0
+  # north pins: the groups in a row around the middle, scan pins above the chains that they serve
+  set layer [[ord::get_db_tech] findLayer $north_layer]
+  set track_grid [$block findTrackGrid $layer]
+  set track_start [microns [lindex [$track_grid getGridX] 0]]
+  set track_pitch [expr {[microns [lindex [$track_grid getGridX] 1]] - $track_start}]
+  set step [expr {$north_step_tracks * $track_pitch}]
+  set north_pins {}
+  foreach group $north_groups {
+    foreach pattern $group {
+      foreach bterm [lsort -dictionary [lmap term [$block getBTerms] { $term getName }]] {
+        if {[string match $pattern $bterm] && $bterm ni $north_pins} {
+          lappend north_pins $bterm
         }
       }
-      if {$clear} {
-        return $x
-      }
     }
   }
-  error "no room for a scan pair near $target"
-}
-set targets [list $cfg_chain [expr {$first_x - 2.0 * $step}]]
-for {set chain 0} {$chain < $core_chains} {incr chain} {
-  lappend targets $chain [expr {$core_left + $core_width * ($chain + 0.5) / $core_chains}]
-}
-foreach {chain target} $targets {
-  set x [free_pair [expr {$track_start + round(($target - $track_start) / $track_pitch) * $track_pitch}] $used $step]
-  foreach pin [list scan_in\[$chain\] scan_out\[$chain\]] {
+  set span [expr {$step * ([llength $north_pins] - 1)}]
+  set first_x [expr {$track_start + round(($die_width / 2.0 - $span / 2.0 - $track_start) / $track_pitch) * $track_pitch}]
+  set used {}
+  foreach pin $north_pins {
+    set x [expr {$first_x + [llength $used] * $step}]
     place_pin -pin_name $pin -layer $north_layer -location [list $x $die_height] -force_to_die_boundary
     lappend used $x
-    set x [expr {$x + $step}]
+  }
+
+  # each scan pair takes the free slots nearest the middle of its chain's strip
+  proc free_pair {target used step} {
+    for {set k 0} {$k < 1000} {incr k} {
+      foreach x [list [expr {$target - $k * $step}] [expr {$target + $k * $step}]] {
+        set clear 1
+        foreach other $used {
+          if {abs($other - $x) < $step - 1e-6 || abs($other - $x - $step) < $step - 1e-6} {
+            set clear 0
+          }
+        }
+        if {$clear} {
+          return $x
+        }
+      }
+    }
+    error "no room for a scan pair near $target"
+  }
+  set targets [list $cfg_chain [expr {$first_x - 2.0 * $step}]]
+  for {set chain 0} {$chain < $core_chains} {incr chain} {
+    lappend targets $chain [expr {$core_left + $core_width * ($chain + 0.5) / $core_chains}]
+  }
+  foreach {chain target} $targets {
+    set x [free_pair [expr {$track_start + round(($target - $track_start) / $track_pitch) * $track_pitch}] $used $step]
+    foreach pin [list scan_in\[$chain\] scan_out\[$chain\]] {
+      place_pin -pin_name $pin -layer $north_layer -location [list $x $die_height] -force_to_die_boundary
+      lappend used $x
+      set x [expr {$x + $step}]
+    }
+  }
+} else {
+  # every signal pin on the layer and box that the released macro has, and no port left over
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {![dict exists $released_pins $name]} {
+      error "port $name is not among the pins of $outline_def"
+    }
+    lassign [dict get $released_pins $name] layer x0 y0 x1 y1
+    set pin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $pin [[ord::get_db_tech] findLayer $layer] $x0 $y0 $x1 $y1
+    $pin setPlacementStatus FIXED
+    dict unset released_pins $name
+  }
+  if {[dict size $released_pins] > 0} {
+    error "pins of $outline_def with no port: [dict keys $released_pins]"
   }
 }
 foreach bterm [$block getBTerms] {

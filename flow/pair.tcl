@@ -48,6 +48,7 @@ proc prepare_pair {} {
     lappend channel_pins [get_pins $name/A]
   }
 
+  set ::acm_core_period $::core_period
   read_sdc [file join $::flow_dir acm_pair.sdc]
   set inputs [lmap port [all_inputs] { expr {[get_name $port] in {core_clk cfg_clk} ? [continue] : $port }}]
   concat $inputs [all_outputs] $channel_pins

@@ -11,6 +11,11 @@ if {[info exists ::env(SDC_FILE)]} {
 } else {
   set sdc_file [file join $project_dir constraints acm_func.sdc]
 }
+if {[info exists ::env(SHIFT_SDC_FILE)]} {
+  set shift_sdc_file [file normalize $::env(SHIFT_SDC_FILE)]
+} else {
+  set shift_sdc_file [file join [file dirname $sdc_file] acm_shift.sdc]
+}
 if {[info exists ::env(THREADS)]} {
   set thread_count $::env(THREADS)
 } else {
@@ -59,8 +64,13 @@ foreach master $macro_masters {
 # cells that repair may not choose
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
-# floorplan
+# floorplan; a grade that replaces a released macro takes its die, core and pins from that release's final DEF
 set site_name asap7sc7p5t
+if {[info exists ::env(OUTLINE_DEF)]} {
+  set outline_def [file normalize $::env(OUTLINE_DEF)]
+} else {
+  set outline_def ""
+}
 set target_utilization 0.52
 set utilization_tolerance {1.0 8.0}
 set aspect_ratio 1.4
@@ -123,3 +133,17 @@ set sync_stages {first_stage second_stage}
 # placement
 set place_density 0.62
 set wns_target -50
+
+# the functional core_clk period of the constraints, which the two-instance comparison's own constraints follow
+set core_period 1000
+
+# clock tree: port registers within 5% of the period of their clock's mean arrival, each SRAM's clock ahead of its
+# pin registers' by the lead window
+set port_offset_limit 50.0
+set sram_lead_low 20.0
+set sram_lead_high 40.0
+
+# a speed grade's own settings over the released ones above
+if {[info exists ::env(GRADE_SETTINGS)]} {
+  source [file normalize $::env(GRADE_SETTINGS)]
+}

@@ -54,7 +54,7 @@ if {$step eq "block"} {
 
 # the shift mode's constraints, in a session of their own
 if {$step eq "shift"} {
-  read_sdc [file join [file dirname $sdc_file] acm_shift.sdc]
+  read_sdc $shift_sdc_file
   write_sdc [file join $view_dir acm_shift.sdc]
   exit
 }

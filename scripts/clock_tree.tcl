@@ -73,8 +73,21 @@ foreach clock {core_clk cfg_clk} {
   }
 }
 
-# Each SRAM's clock leads the registers that drive its inputs, by 20 to 40 ps at every corner as the tree stage
-# planned it, so that it covers most of the macro's hold. The lead is reported, and hold itself is judged by sign-off.
+# registers on the paths of the clocked ports, against their clock's mean arrival
+foreach line [port_summary final] {
+  regexp {^final (\S+) +(\S+) +(.*)$} $line match clock corner figures
+  regexp {farthest +([-+0-9.]+) ps} $figures match offset
+  if {abs($offset) <= $port_offset_limit} {
+    puts [format "port     %-8s %-7s pass  %s" $clock $corner $figures]
+  } else {
+    puts [format "port     %-8s %-7s FAIL  %s, over %.0f ps" $clock $corner $figures $port_offset_limit]
+    incr misses
+  }
+}
+
+# Each SRAM's clock leads the registers that drive its inputs, within the lead window of the settings at every
+# corner as the tree stage planned it, so that it covers most of the macro's hold. The lead is reported, and hold
+# itself is judged by sign-off.
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -103,9 +116,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 if {$misses > 0} {
-  puts [format "clock tree: FAIL (%d corners over %.0f ps of insertion or %.0f ps of skew)" \
-    $misses $insertion_limit $skew_limit]
+  puts [format "clock tree: FAIL (%d corners over %.0f ps of insertion, %.0f ps of skew or %.0f ps from a port register to its clock's mean)" \
+    $misses $insertion_limit $skew_limit $port_offset_limit]
   exit 1
 }
-puts [format "clock tree: PASS (insertion within %.0f ps and skew within %.0f ps at every corner)" \
-  $insertion_limit $skew_limit]
+puts [format "clock tree: PASS (insertion within %.0f ps, skew within %.0f ps and port registers within %.0f ps of their clock's mean at every corner)" \
+  $insertion_limit $skew_limit $port_offset_limit]

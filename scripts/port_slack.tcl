@@ -20,7 +20,7 @@ foreach lib $slow_libs {
 read_db [file join $signoff_dir layout final.odb]
 read_spef [file join $signoff_dir parasitics $corner.spef]
 set ::clock_tree_built 1
-read_sdc [file join $project_dir constraints acm_$mode.sdc]
+read_sdc [expr {$mode eq "shift" ? $shift_sdc_file : $sdc_file}]
 
 # a test case may alter the timing here, to show that the check can fail
 if {[info exists ::env(CHECK_CASE)]} {

@@ -2,6 +2,12 @@ set project_dir [file dirname [file dirname [file normalize [info script]]]]
 source [file join $project_dir flow settings.tcl]
 source [file join $project_dir eco release_1_2 islands.tcl]
 
+# a speed grade's own reach, derived at its period
+if {[info exists grade_spare_reach]} {
+  set spare_reach $grade_spare_reach
+  set spare_placement_reach [expr {$grade_spare_reach - 3.0}]
+}
+
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef

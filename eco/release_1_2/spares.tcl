@@ -1,6 +1,12 @@
 set edit_dir [file dirname [file normalize [info script]]]
 source [file join [file dirname [file dirname $edit_dir]] flow settings.tcl]
 source [file join $edit_dir islands.tcl]
+
+# a speed grade's own reach, derived at its period
+if {[info exists grade_spare_reach]} {
+  set spare_reach $grade_spare_reach
+  set spare_placement_reach [expr {$grade_spare_reach - 3.0}]
+}
 set_thread_count $thread_count
 set report_dir [file join $build_dir reports]
 file mkdir $report_dir
