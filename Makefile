@@ -214,6 +214,7 @@ fails_on = ($(1)) > $(CASES)/$(2).log 2>&1; test $$? -ne 0 && grep -q '$(3): FAI
 check-cases: $(VIEWS)/acm.v $(VIEWS)/acm_ss.lib $(VIEWS)/acm_ss.spef $(RESULTS)/final.def $(RESULTS)/eco.odb
 	mkdir -p $(CASES)
 	$(call fails_on,CHECK_CASE=tests/cases/clock_late_bank.tcl $(call layout,clock_tree_case,scripts/clock_tree.tcl),clock_tree,clock tree)
+	$(call fails_item,CHECK_CASE=tests/cases/clock_port_register_late.tcl $(call layout,clock_port_case,scripts/clock_tree.tcl),clock_port_register,^port +core_clk .* FAIL)
 	$(call fails_on,CHECK_CASE=tests/cases/vt_mix_fast_adders.tcl tclsh scripts/vt_mix.tcl $(VIEWS)/acm.v,vt_mix,vt mix)
 	$(call fails_on,CHECK_CASE=tests/cases/scan_cut_chain.tcl tclsh scripts/scan_shift.tcl $(VIEWS)/acm.v $(RESULTS)/scan_order.txt $(CASES)/scan_shift,scan_shift,scan shift)
 	$(call fails_on,tclsh tests/cases/unknown_res_last.tcl rtl $(CASES)/rtl && $(call unknown_simulation,$(CASES)/rtl/*.sv $(filter-out rtl/%,$(UNKNOWN_SOURCES))),unknown_outputs,unknown outputs)
