@@ -6,7 +6,9 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(realpath $(FLOW_HOME)/platforms/asap7)
 
 RESULTS = $(BUILD)/acm
-RTL = $(sort $(wildcard rtl/*.sv))
+# the project's own sources; a release's make sets RTL to its patched copy
+PROJECT_RTL := $(sort $(wildcard rtl/*.sv))
+RTL = $(PROJECT_RTL)
 SDC_FUNC = constraints/acm_func.sdc
 SDC_SHIFT = constraints/acm_shift.sdc
 SDC_ALL = $(wildcard constraints/*.sdc)

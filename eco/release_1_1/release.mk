@@ -4,7 +4,7 @@ RELEASE_1_1 = $(BUILD)/acm_1_1
 RELEASE_1_1_DIR = eco/release_1_1
 RELEASE_1_1_TREE = $(RELEASE_1_1)/tree
 RELEASE_1_1_PATCH = $(RELEASE_1_1_DIR)/source.patch
-RELEASE_1_1_RTL = $(patsubst rtl/%,$(RELEASE_1_1_TREE)/rtl/%,$(RTL))
+RELEASE_1_1_RTL = $(patsubst rtl/%,$(RELEASE_1_1_TREE)/rtl/%,$(PROJECT_RTL))
 RELEASE_1_1_CONFIG = signoff/acm_1_1.toml
 
 ifneq ($(RESULTS),$(RELEASE_1_1))
@@ -15,7 +15,7 @@ ifneq ($(RESULTS),$(RELEASE_1_1))
 # the patched copy of the sources, with a design file that names it
 release-1.1-tree: $(RELEASE_1_1_TREE)/design.json
 
-$(RELEASE_1_1_TREE)/design.json: $(RTL) $(wildcard tb/*.sv tb/models/*.sv model/*.sv) design.json $(RELEASE_1_1_PATCH)
+$(RELEASE_1_1_TREE)/design.json: $(PROJECT_RTL) $(wildcard tb/*.sv tb/models/*.sv model/*.sv) design.json $(RELEASE_1_1_PATCH)
 	rm -rf $(RELEASE_1_1_TREE)
 	mkdir -p $(RELEASE_1_1_TREE)
 	cp -r rtl tb model $(RELEASE_1_1_TREE)/

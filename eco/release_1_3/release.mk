@@ -4,7 +4,7 @@ RELEASE_1_3 = $(BUILD)/acm_1_3
 RELEASE_1_3_DIR = eco/release_1_3
 RELEASE_1_3_TREE = $(RELEASE_1_3)/tree
 RELEASE_1_3_PATCH = $(RELEASE_1_3_DIR)/source.patch
-RELEASE_1_3_RTL = $(patsubst rtl/%,$(RELEASE_1_3_TREE)/rtl/%,$(RTL))
+RELEASE_1_3_RTL = $(patsubst rtl/%,$(RELEASE_1_3_TREE)/rtl/%,$(PROJECT_RTL))
 RELEASE_1_3_CONFIG = signoff/acm_1_3.toml
 
 ifeq ($(RESULTS),$(RELEASE_1_3))
