@@ -231,3 +231,15 @@ this table. A change to rtl/ after the RTL freeze has a record of its own: rtl-0
      - sign-off drc pass
      - 21,372
      - signoff-10.rst
+   * - signoff-11
+     - e8b8e3c
+     - make signoff from a clean clone, at most three sign-off runs side by side: SIGNOFF PASS for releases 1.0 to
+       1.3 in 184 minutes, 42.6 GB at most
+     - 56,447
+     - +41.6
+     - 0
+     - +6.1 (FF)
+     - not run
+     - sign-off drc pass
+     - 21,372
+     - signoff-11.rst
