@@ -126,7 +126,7 @@ set sram_step 35.0
 # sign-off allows 60 ps at a clock pin at the typical corner; routed wires add about 10 ps to the estimate
 set sram_slew_limit 45.0
 set sram_buffer_cells {}
-foreach flavor {SL L} {
+foreach flavor $sram_buffer_flavors {
   foreach size {2 3 4f 6f 8 12f} {
     lappend sram_buffer_cells BUFx${size}_ASAP7_75t_$flavor
   }

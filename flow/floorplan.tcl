@@ -276,7 +276,7 @@ if {$outline_def eq ""} {
     lassign [dict get $released_pins $name] layer x0 y0 x1 y1
     set pin [odb::dbBPin_create $bterm]
     odb::dbBox_create $pin [[ord::get_db_tech] findLayer $layer] $x0 $y0 $x1 $y1
-    $pin setPlacementStatus FIXED
+    $pin setPlacementStatus FIRM
     dict unset released_pins $name
   }
   if {[dict size $released_pins] > 0} {

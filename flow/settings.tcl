@@ -142,6 +142,7 @@ set core_period 1000
 set port_offset_limit 50.0
 set sram_lead_low 20.0
 set sram_lead_high 40.0
+set sram_buffer_flavors {SL L}
 
 # a speed grade's own settings over the released ones above
 if {[info exists ::env(GRADE_SETTINGS)]} {
