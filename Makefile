@@ -258,15 +258,19 @@ power-sources: $(RESULTS)/final.def scripts/power_sources.py
 	    (echo "signoff/acm.power.toml is stale: copy $(RESULTS)/acm.power.toml over it"; exit 1)
 
 # Everything from a clean checkout to GDS, the hand-off views, the project's own checks and the sign-off runs of
-# releases 1.0 to 1.3. Once release 1.0's ECO database stands, its sign-off runs beside the layouts of the later
-# releases, which are built one after the other, and then beside the sign-off runs of releases 1.1 and 1.2 and release
-# 1.3's failing cases; release 1.3's sign-off run follows alone. Each run takes SIDE_JOBS checks at a time beside the
-# others. Four sign-off runs side by side took more than the 48 GB of memory, and the kernel stopped one of them.
+# releases 1.0 to 1.3 and 2.0. Once release 1.0's ECO database stands, its sign-off runs beside the layouts of the
+# later releases, which are built one after the other, release 2.0's last, and then beside the sign-off runs of
+# releases 1.1 and 1.2 and release 1.3's failing cases. The sign-off runs of releases 1.3 and 2.0 follow side by side,
+# after release 2.0's outline is checked against release 1.3's final DEF. Each run takes SIDE_JOBS checks at a time
+# beside the others. Four sign-off runs side by side took more than the 48 GB of memory, and the kernel stopped one of
+# them; three took 42.6 GB at most.
 SIDE_JOBS ?= 5
 
 signoff: $(RESULTS)/eco.odb
+	$(MAKE) release-2.0-tree
 	$(MAKE) -j 2 SIGNOFF_JOBS=$(SIDE_JOBS) signoff-1.0 release-signoffs
-	$(MAKE) signoff-1.3-run
+	$(MAKE) release-2.0-outline
+	$(MAKE) -j 2 SIGNOFF_JOBS=$(SIDE_JOBS) signoff-1.3-run signoff-2.0-run
 
 signoff-1.0: $(RESULTS)/final.gds $(SRAM_POWER_VIEWS) power-sources views pair own-checks check-cases
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/acm
@@ -274,7 +278,7 @@ signoff-1.0: $(RESULTS)/final.gds $(SRAM_POWER_VIEWS) power-sources views pair o
 
 release-signoffs:
 	$(MAKE) release-1.1-checks release-1.1-cases release-1.2-checks release-1.2-cases spare-picture \
-	    release-1.3-checks release-1.3-picture
+	    release-1.3-checks release-1.3-picture release-2.0-checks release-2.0-picture
 	$(MAKE) -j 3 THREADS=2 signoff-1.1-run signoff-1.2-run release-1.3-cases
 
 # worst slack of each port group in each mode, timed on the sign-off run's own layout, parasitics and libraries
@@ -293,6 +297,7 @@ port-slack:
 include eco/release_1_1/release.mk
 include eco/release_1_2/release.mk
 include eco/release_1_3/release.mk
+include eco/release_2_0/release.mk
 
 # continuous integration, the test command of the README
 ci:
