@@ -243,3 +243,26 @@ this table. A change to rtl/ after the RTL freeze has a record of its own: rtl-0
      - sign-off drc pass
      - 21,372
      - signoff-11.rst
+   * - grade-01
+     - d42db18
+     - release 2.0 at 909 ps, from synthesis to GDS, views and own checks
+     - 55,863
+     - +24.3
+     - 0
+     - +5.8 (FF)
+     - 0
+     - 0 router violations
+     - 21,406
+     - grade-01.rst
+   * - signoff-12
+     - d42db18
+     - release 2.0's sign-off run: SIGNOFF FAIL, every failure on the bench's overrun run, then open under
+       tb/pending
+     - 55,863
+     - +32.7
+     - 0
+     - +6.1 (FF)
+     - 0
+     - sign-off drc pass
+     - 21,406
+     - signoff-12.rst
