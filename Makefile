@@ -179,7 +179,7 @@ own-checks: clock-check vt-check final-floorplan scan-check unknown-check $(SRAM
 
 clock-check: $(RESULTS)/final.def
 	$(call layout,clock_tree,scripts/clock_tree.tcl) > /dev/null || (tail -8 $(RESULTS)/clock_tree.log; exit 1)
-	grep -e '^core_clk' -e '^cfg_clk' -e '^sram' -e '^clock tree' $(RESULTS)/clock_tree.log
+	grep -e '^core_clk' -e '^cfg_clk' -e '^port' -e '^sram' -e '^clock tree' $(RESULTS)/clock_tree.log
 
 vt-check: $(VIEWS)/acm.v
 	tclsh scripts/vt_mix.tcl $<

@@ -64,13 +64,14 @@ step bench-lanes-12 scripts/run_bench.sh --lanes 12 --build "$build/bench12" \
 # the patched copies' own runs, with the probes into the core that sign-off's bench may not hold
 step bench-1.1 make BUILD="$build" release-1.1-bench
 step bench-1.3 make BUILD="$build" release-1.3-bench
+step bench-2.0 make BUILD="$build" release-2.0-bench
 
-# the flow through global placement, then equivalence of its netlist with the RTL
-step place make BUILD="$build" THREADS="$threads" place
-step equivalence make BUILD="$build" THREADS="$threads" equivalence
-step early make BUILD="$build" THREADS="$threads" check
-step floorplan make BUILD="$build" THREADS="$threads" check-floorplan
-step floorplan-cases make BUILD="$build" THREADS="$threads" check-floorplan-cases
+# release 2.0's flow through global placement, then equivalence of its netlist with the RTL, sign-off's early checks
+# and the floorplan check with its failing cases
+step place-2.0 make BUILD="$build" THREADS="$threads" release-2.0-place
+step equivalence-2.0 make BUILD="$build" THREADS="$threads" release-2.0-equivalence
+step early-2.0 make BUILD="$build" THREADS="$threads" release-2.0-check
+step floorplan-2.0 make BUILD="$build" THREADS="$threads" release-2.0-floorplan
 step signoff-sources-1.1 release_sources "$release_1_1_job" 1.1
 step signoff-sources-1.3 release_sources "$release_1_3_job" 1.3
 
