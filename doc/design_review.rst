@@ -538,3 +538,97 @@ and with the unchanged nets held, the nets routed again equal the edit's own
 count. Whether the nets that the example cut taps are routed below M5 needed
 the routed layout: the edit lists them, and every net that the patch taps or
 cuts was routed on M1 to M4 in release 1.2.
+
+Review of the release 2.0 change
+--------------------------------
+
+The plan for release 2.0, which lays the design out again from synthesis with
+``core_clk`` at 1.1 GHz (909 ps) and keeps the function and pins of release
+1.3, was reviewed with the requirements, the locked limits and the released
+project by a reviewer who had no part in it. The reviewer read the project's
+scripts and the sign-off command's notes and ran nothing. The review found
+four faults, and the plan was then changed as each row states. Each row is
+covered by the sign-off run of release 2.0 or by the record checks of the
+earlier releases in the same ``make signoff``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 8 30 27 22
+
+   * - Finding
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R22 The floorplan cannot give the outline of release 1.3
+     - serious
+     - The floorplan derives the die from the synthesized cell area at 52%
+       and places every pin from the die's size. If a resynthesis at 909 ps
+       grows the 8,475 um² of cells that give the 169.344 x 237.06 um die of
+       release 1.3 by 0.3% to 8,500 um², the die becomes
+       169.45 x 237.33 um, 40,216 um², over the locked 40,150 um². Any
+       change of area moves the core and every pin, so the frozen outline,
+       pins and pin order fail and the LEF no longer fits the chip's
+       floorplan.
+     - The floorplan of release 2.0 takes its die, its core and its pin
+       places from the final DEF of release 1.3 and derives none of them.
+       It does so through an input of the floorplan script that is unset by
+       default, so release 1.0 still derives its outline.
+     - The frozen outline, pins and pin order items and the die area goal
+       of the release 2.0 sign-off run, and the record check of release 1.0
+   * - R23 Period as an input of files that every release reads
+     - moderate
+     - The functional SDC fixes a 1,000 ps period, the common SDC fixes
+       1,000 ps reset and crossing bounds for both modes, the pair SDC and
+       the SRAM lead window of the clock tree fix 1.0 GHz values, and the
+       settings read no period. A bound written as each mode's own period
+       adds a 10 ns bound in shift, so sign-off's recorded
+       ``max_delays_ns`` goes from 1 to 11 in every release and the record
+       checks of releases 1.0 to 1.3 fail.
+     - Each shared file that fixes a 1.0 GHz value gains an input whose
+       default is its released value in both modes, and release 2.0 sets
+       909 ps in both of its modes. The specification (section Repair after
+       routing) says that the flow gained inputs, and no longer that it
+       stays as frozen.
+     - The record checks of releases 1.0 to 1.3 in the ``make signoff``
+       run of release 2.0
+   * - R24 The 25 um spare reach is a 1.0 GHz budget
+     - moderate
+     - The specification derives 25 um from a two-gate patch within a
+       tenth of the cycle (2 × 28 ps of gates and two legs of 25 um, about
+       100 ps). At 909 ps a tenth is 90.9 ps, which leaves about 19 um a
+       leg, so the islands of release 1.2 would let a two-gate patch on
+       release 2.0 cost 11% of the cycle.
+     - The reach of release 2.0 is derived at 909 ps (about 19 um) and set
+       in the grade's own settings. The island script of release 1.2 keeps
+       its values, so releases 1.2 and 1.3 keep their islands and the spare
+       names that the patch of release 1.3 uses.
+     - The spare check on the layout of release 2.0 at the reach of
+       release 2.0
+   * - R25 The change goals of release 1.3 fail on a new layout
+     - minor
+     - The configuration of release 1.3 holds the cells added, removed,
+       resized and moved to 0 and the nets routed again to 12. The frozen
+       check reports these figures against its start whatever it keeps, so
+       against the layout of release 1.3 a new layout adds and removes tens
+       of thousands of cells and those goals fail.
+     - The configuration of release 2.0 carries the modes, macros, inserted
+       scan, crossings, faults and kept mutants of release 1.3, and leaves
+       out its change goals and held layers.
+     - The goals of the release 2.0 sign-off run
+
+The following cases were worked through the plan and held. The port budgets
+at 909 ps leave 229 ps inside the stream ports, against about 194 ps and
+141 ps used in release 1.3, and 429 ps inside the result port, against about
+347 ps used (port slack of run signoff-10). The hop takes 818 of the 909 ps.
+The scan ports keep 40% of the period in func. The SRAM paths keep 639 ps
+after the macro and 784 ps before it, against a minimum macro period of
+157 ps, and the SRAM clock leads hold because the pin flops stay LVT. The
+crossing and reset bound of 909 ps, the port register bar of 5% of the period
+against 13.4 ps measured in release 1.3 (signoff-10), the locked 1.0 ns as the
+longest period with a goal of 0.909 ns, and the bench's period plusarg were
+checked. So were the IR estimate with the SRAM power scaled by 1.1, the cell
+ceiling, the utilization headroom in the fixed outline, the SLVT share, the
+faults built into the release 2.0 copy of the sources, and the lock. The time
+and memory of a ``make signoff`` of five releases could not be checked,
+because no run with three sign-off runs side by side has been measured.

@@ -20,6 +20,67 @@ the release commit, which gave the same figures. Figures marked *estimate* rest 
 SRAM views, which are characterized at the typical corner only and derated by
 10% at every corner.
 
+Release 2.0
+-----------
+
+Release 2.0 is a 1.1 GHz speed grade of release 1.3. Its function, its
+registers and INFO (0x0103) are those of release 1.3, and every cycle at the
+ports is as in release 1.3 (Titawin-ACM ports and registers). Only
+``core_clk`` differs, at 909 ps. The block is laid out again from synthesis at
+that period, so every mask changes, the base layers included, and a chip made
+for release 1.3 takes release 2.0 as a new block and not as a metal-only
+change. The figures in the sections below are those of releases 1.0 to 1.3
+and do not describe the layout of release 2.0.
+
+Release 2.0 takes the place of release 1.3 with no change to the chip's
+floorplan. The outline of its LEF, and its pins with their layers, tracks and
+order along the edges, are those of release 1.3 (Titawin-ACM specification,
+section Release 2.0: a 1.1 GHz speed grade). The 16 placements and the 300 ps
+of repeated channel between instances stay as they are.
+
+The top must replace every view with those in ``build/acm_2_0/views``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - Change in release 2.0
+   * - GDS
+     - A new layout on every layer.
+   * - LEF abstract
+     - Written again from the new layout, with the footprint and pins of
+       release 1.3.
+   * - Netlist
+     - A new synthesis and layout of the same function, with its scan chains
+       stitched again and spare islands at the reach of release 2.0.
+   * - Liberty (SS, TT, FF)
+     - Timed with ``core_clk`` at 909 ps.
+   * - SPEF
+     - Extracted from the new layout.
+   * - SDC (func and shift)
+     - ``core_clk`` at 909 ps in func, the reset and crossing bound at
+       909 ps in both modes, and the ``core_clk`` scan ports at 363.6 ps in
+       func. The other delays are as before.
+
+The array's ``core_clk`` and the top's constraints must be at 909 ps. The port
+budgets are stated in ns and do not change (650 ps on the stream, 450 ps on
+the result port, 4 ns on the register port), so 229 ps is left inside each
+instance on the stream, and a hop takes 818 ps of the 909 ps with the 300 ps
+channel unchanged. ``cfg_clk`` and the shift mode stay at 10 ns. The stream's
+rules are counted in ``core_clk`` cycles, so at 1.1 GHz a 3.125 MHz subband
+sends one sample every 352 cycles, and a subband 10% wider one every 320.
+
+Release 2.0 holds spare islands of the kind of release 1.2, placed at the
+reach derived for 909 ps, so that a later metal-only change can be made on it
+as on release 1.2. None of them is used. ``doc/spares_1_2.txt`` lists the
+spares of release 1.2 and does not apply to release 2.0, whose edit writes its
+own list to ``build/acm_2_0/reports/spare_list.txt``.
+
+The SRAM powers of the specification are stated for 1.0 GHz. The IR drop of
+release 2.0 is estimated with them scaled by 1.1 (Titawin-ACM specification,
+section Release 2.0: a 1.1 GHz speed grade).
+
 Release 1.3
 -----------
 

@@ -21,6 +21,12 @@ readout is taken while integration_complete is 0, with undefined results.
 Release 1.0 also reads INFO[31:16] as 0x0100 and STATUS bit 11 (clipped) as 0.
 Releases 1.2 and 1.3 differ from release 1.1 only in their layout.
 
+Release 2.0 is a 1.1 GHz speed grade of release 1.3 and reads as release 1.3.
+INFO[31:16] reads 0x0103, and every register, command and cycle at the ports
+is as this document describes. Only the period of ``core_clk`` differs, 909 ps
+(1.1 GHz) in place of 1.0 ns. Rules and figures given in ``core_clk`` cycles
+keep their cycle counts.
+
 Ports
 -----
 
@@ -41,7 +47,7 @@ is asserted.
      - in
      - 1
      -
-     - Core clock, 1.0 GHz
+     - Core clock, 1.0 GHz (1.1 GHz in release 2.0)
    * - ``cfg_clk``
      - in
      - 1

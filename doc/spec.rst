@@ -17,8 +17,12 @@ This document describes release 1.3. Release 1.1 added a sticky clamp flag
 to the layout of release 1.1 with no change of function (section Spare
 cells), and release 1.3 refuses a solve or readout without a complete
 integration as a change in the metal layers of release 1.2 alone (section
-Metal-only change). Sizes, floorplan, clock tree and scan figures are those measured on
-release 1.0 unless a section says otherwise.
+Metal-only change). Release 2.0 is a speed grade of release 1.3 with
+``core_clk`` at 1.1 GHz, laid out again from synthesis in the outline and
+pins of release 1.3 (section Release 2.0: a 1.1 GHz speed grade). Sizes,
+floorplan, clock tree and scan figures are those measured on release 1.0
+unless a section says otherwise, and none of them describes the layout of
+release 2.0.
 
 Block structure
 ---------------
@@ -613,6 +617,8 @@ Clocks and crossings
 
 ``core_clk`` drives everything but the register file and its half of the
 crossings, which run on ``cfg_clk``. All flops are clocked on the rising edge.
+Release 2.0 runs ``core_clk`` at 909 ps in func, and its shift mode is as
+above.
 
 .. list-table:: Crossings
    :header-rows: 1
@@ -951,9 +957,16 @@ The stage sources every ``eco/*.tcl`` on the routed database ahead of its
 repair, and make counts those files among its inputs. A script placed there
 would therefore change the rebuild of the frozen release, so a later change
 to the frozen design is kept in a subfolder of ``eco/``, which that pattern
-does not reach. rtl/, tb/, model/, the flow scripts and the release 1.0
-sign-off configuration stay as they were frozen, so that make still rebuilds
-release 1.0 as it was signed off.
+does not reach. rtl/, model/ and the sign-off configurations of releases
+1.0 to 1.3 stay as they were released. The flow scripts and the shared
+constraints have since gained inputs for a speed grade, whose defaults are the
+released values (section Release 2.0: a 1.1 GHz speed grade), so make still
+rebuilds releases 1.0 to 1.3 as they were signed off. The testbench is a
+locked file of the specification. Sign-off's lock check compares tb/, with
+its list of open items ``tb/pending``, and the source patches
+``eco/release_1_1/source.patch`` and ``eco/release_1_3/source.patch``, whose
+testbench hunks make the bench of the release 1.3 sources, with their locked
+copies.
 
 Release 1.1 is the first such change, and ``eco/release_1_1/`` holds it:
 
@@ -1212,6 +1225,310 @@ placement, base layers and clock tree, and holds V4, M5, V5, M6, V6 and M7.
 Its goals allow no cell added, removed, resized or moved, and no more nets
 routed again than the edit's own count of changed nets.
 
+Release 2.0: a 1.1 GHz speed grade
+----------------------------------
+
+Release 2.0 is a second grade of the macro that runs ``core_clk`` at 1.1 GHz
+(909 ps), so that the chip can run the array 10% faster, at 352 cycles per
+sample of a 3.125 MHz subband or at 320 cycles per sample of a subband 10%
+wider. Its function is that of release 1.3. INFO reads 0x0103, and the
+throughput, the three-cycle pass-through and every cycle seen at the ports
+are as in release 1.3. A subband at 352 cycles a sample gives a block 2,816
+cycles, more than the 2,560 on which section Sample store rests, so such a
+stream never overruns either.
+
+The layout is made again from synthesis at 909 ps, so every mask changes. The
+outline, the pins with their layers, tracks and order, and therefore the LEF's
+footprint are those of release 1.3. Release 2.0 then takes the place of
+release 1.3 on the chip with no change to the chip's floorplan, its 16
+placements or the 300 ps channel between instances.
+
+Sources and bench
+~~~~~~~~~~~~~~~~~
+
+The sources are the release 1.3 copy (rtl/ with the release 1.1 patch and
+then the release 1.3 patch), made again in ``build/acm_2_0/tree/`` with a
+design file that gives ``core_clk`` a period and a target of 0.909 ns. Where a
+path cannot be met by synthesis and layout, its RTL change goes into
+``eco/release_2_0/source.patch``, which is applied after the release 1.3
+patch. Such a patch changes the RTL alone and splits a stage inside the core.
+It changes no cycle at a port and nothing that Titawin-ACM ports and
+registers states, and a change that would show at the ports is not part of
+this release.
+
+The bench of release 2.0 is the locked bench of release 1.3, unchanged. It
+runs with a 909 ps ``core_clk`` through its period plusarg, and its sustained
+workload gives the activity for power at that period. Eleven of its twelve
+runs pass at 909 ps. The overrun run does not, and stands in ``tb/pending``:
+its eight trials of a solve requested as an integration ends are timed for a
+``core_clk`` of ten ``cfg_clk`` cycles, and at 909 ps every trial's solve
+reaches the core after the integration has ended and is taken, as this
+specification requires, so the planned refusal never arises. The run fails on
+that case first, and its later errors follow because the bench stops waiting
+for busy to fall once an error is counted. ``make release-2.0-bench`` runs
+the eleven and requires the overrun run to fail on that case first, so that
+the row is taken out once the run passes. LVT stays the base threshold, and
+SLVT may be used on at most 28% of cells, on the paths that need it (section
+Threshold voltages).
+
+Budgets at 909 ps
+~~~~~~~~~~~~~~~~~
+
+The port budgets of the specification are stated in ns and do not follow the
+period, so the time left inside the block shrinks by the 91 ps by which the
+period shrinks. The rules are those of section Timing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 18 18
+
+   * - Budget
+     - Rule
+     - 1,000 ps
+     - 909 ps
+   * - ``stream_in_*``, ``stream_out_*``, inside
+     - period − 650 − 30 ps
+     - 320 ps
+     - 229 ps
+   * - ``res_*``, inside
+     - period − 450 − 30 ps
+     - 520 ps
+     - 429 ps
+   * - Stream hop between two instances
+     - 2 × inside + 300 + 2 × 30 ps
+     - 1,000 ps
+     - 818 ps
+   * - SRAM output side, after the macro
+     - period − 240 − 30 ps
+     - 730 ps
+     - 639 ps
+   * - SRAM input side, before the macro
+     - period − 40 − 55 − 30 ps
+     - 875 ps
+     - 784 ps
+   * - Reset assertion and crossings, both modes
+     - one functional ``core_clk`` period
+     - 1,000 ps
+     - 909 ps
+   * - ``scan_*`` on ``core_clk`` in func, outside
+     - 40% of the period
+     - 400 ps
+     - 363.6 ps
+   * - ``scan_*`` on ``core_clk`` in func, inside
+     - 60% of the period less 30 ps
+     - 570 ps
+     - 515.4 ps
+   * - Port registers from their clock's mean arrival
+     - 5% of the period
+     - 50 ps
+     - 45 ps
+   * - Clock insertion delay, skew
+     - specification
+     - 350 ps, 80 ps
+     - 350 ps, 80 ps
+   * - ``reg_*``, outside
+     - specification
+     - 4 ns
+     - 4 ns
+   * - ``cfg_clk``, and both clocks in shift
+     - specification
+     - 10 ns
+     - 10 ns
+
+Release 1.3 used about 194 ps of the 320 ps on ``stream_in``, 141 ps on
+``stream_out`` and 347 ps of the 520 ps on the result port (the port slack
+at SS in run signoff-10), so each of them fits inside its budget at 909 ps.
+The hop no longer closes exactly. The 229 ps in each instance, the 300 ps
+channel and 2 × 30 ps of uncertainty make 818 ps, which leaves 91 ps of the
+period unassigned. Five percent of 909 ps is 45.45 ps, and the flow holds the
+port registers to 45 ps.
+
+The SRAM sides count the 40 ps by which the macro clock leads (section
+Timing), and the macro's own minimum period is 157 ps, so no SRAM binds a
+stage. The lead window of 20 to 40 ps is kept, because it follows from the
+pin flops' clock-to-output and the macro's hold, and neither depends on the
+period while the pin flops stay LVT.
+
+The reset pins and the paths between the clocks are bounded to 909 ps in both
+modes. One value serves both modes so that sign-off counts a single maximum
+delay. Writing the shared bound as each mode's own period would add a 10 ns
+bound in shift and would move the recorded figure of every release.
+
+Spare reach
+~~~~~~~~~~~
+
+Release 2.0 carries the spare islands of release 1.2, with the same mix,
+ties, names and do-not-touch marks (section Spare cells), so that a
+metal-only change can be made on it as on release 1.2. No spare is used,
+since the function of release 1.3 is in the synthesized logic.
+
+The reach is derived again at 909 ps, in the way of section Spare cells. A
+two-gate patch may cost a tenth of the cycle, 90.9 ps. Two NAND2x1 gates take
+2 × 28 ps, which leaves 34.9 ps for two legs, about 17.4 ps a leg. Each um of
+leg adds 0.173 fF, or about 0.88 ps at the x1 driver, so the load alone
+allows 19.8 um, and the leg's own RC delay of about 1 ps at that length
+brings it to about 19 um. Every placed cell must therefore have an unused
+spare of each type within 19 um, and the edit places island centres 3 um
+inside that reach, at 16 um. On the release 2.0 layout that took 81 islands
+(1,782 spares and 162 tie cells), and the worst distance from a placed cell
+to an unused spare is 16.8 to 18.3 um over the types (run grade-01). The
+islands of release 1.2 would let a two-gate
+patch on release 2.0 cost about 100 ps, 11% of the cycle.
+
+The reach of release 2.0 is a setting of the grade, ``grade_spare_reach``,
+read by the spare edit and the spare check. The island script of release 1.2
+keeps its 25 um, so releases 1.2 and 1.3 rebuild with the same islands and
+the same spare names.
+
+Power
+~~~~~
+
+The SRAM powers of the specification, 3 mW for each 256x128 macro and 2 mW
+for the 256x64 macro, are stated for 1.0 GHz. At 909 ps the IR drop is
+estimated with them scaled by 1.1, to 3.3 mW and 2.2 mW, 28.6 mW for the
+nine. Sign-off's IR analysis counts the locked figures as stated, with the
+cells' power from the workload at 909 ps. The static drop is linear in the
+currents, so the drop with the SRAM power scaled is at most 1.1 times the
+drop that sign-off reports, and that bound is the estimate held to the
+block's 1.5% (section Power grid).
+
+On the release 2.0 layout (run signoff-12) the workload at 909 ps gives 31.6
+mW, of which 26.0 mW is the SRAMs' stated power, 1.8 mW the clock and 0.09 mW
+leakage. Sign-off reads a static drop of 0.48% on VDD and 0.51% on VSS, so the
+estimate with the SRAM power scaled by 1.1 is at most 0.53% and 0.56%.
+
+Thresholds and closure
+~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis at 909 ps prices SLVT's leakage at 0.01 of a cell's size, against
+0.04 in releases 1.0 to 1.3, which took its worst path from -49 ps to -8 ps
+with ideal clocks and SLVT from 8.2% to 13.4% of cells. Placement held 11.8%.
+The tree stage's repair then returned about half of those cells, and many LVT
+cells, to slower thresholds where the slack allowed, so the final netlist has
+5.6% SLVT, 47.9% LVT and 46.5% RVT (run grade-01), against 5.7%, 64.3% and
+30.0% in release 1.3. Setup was met at placement and after the repair of
+each later stage, so no macro moved and no RTL change was made
+(``eco/release_2_0/`` holds no source patch). On the final layout three SRAMs
+lead their pin registers by less than the 20 ps window at FF (13.6 to 18.8
+ps), the two farthest among them hung from the clock trunk, because the
+registers' tree is shorter than release 1.3's. Their hold is met by repair,
+and LVT-only chain buffers made the leads worse.
+
+Flow inputs
+~~~~~~~~~~~
+
+Release 2.0 runs the flow scripts of release 1.0 with inputs of its own. The
+shared files that held a 1.0 GHz value read it from an input whose default is
+the released value, so that a release 1.x build reads what it read before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 36 20 22
+
+   * - Input
+     - Read by
+     - Released default
+     - Release 2.0
+   * - ``::acm_core_period``
+     - ``constraints/acm_func.sdc``, for the ``core_clk`` period and the
+       scan port delays
+     - 1000 ps
+     - 909 ps, set by ``constraints/acm_2_0_func.sdc``
+   * - ``::acm_bound``
+     - ``constraints/acm_common.sdc``, for the reset and crossing bound in
+       both modes
+     - 1000 ps
+     - 909 ps, set by ``constraints/acm_2_0_func.sdc`` and
+       ``constraints/acm_2_0_shift.sdc``
+   * - ``SDC_FUNC``, ``SDC_SHIFT`` (``SDC_FILE``, ``SHIFT_SDC_FILE`` in the
+       flow)
+     - every stage, the views and the port slack script
+     - ``acm_func.sdc``, ``acm_shift.sdc``
+     - ``acm_2_0_func.sdc``, ``acm_2_0_shift.sdc``
+   * - ``GRADE_SETTINGS``
+     - ``flow/settings.tcl``, which sources it last
+     - unset
+     - ``eco/release_2_0/settings.tcl``
+   * - ``core_period``
+     - the two-instance comparison, whose constraints take it as
+       ``::acm_core_period``
+     - 1000 ps
+     - 909 ps
+   * - ``port_offset_limit``
+     - the clock tree stage and the clock tree check
+     - 50 ps
+     - 45 ps
+   * - ``sram_lead_low``, ``sram_lead_high``
+     - the clock tree stage
+     - 20 ps, 40 ps
+     - the default
+   * - ``OUTLINE_DEF``
+     - the floorplan
+     - unset, so the outline is derived from the cell area
+     - ``eco/release_2_0/outline.def``, the die, rows and signal pins of
+       release 1.3's final DEF
+   * - ``SYNTH_FIGURES``, ``SYNTH_EFFORT``
+     - synthesis
+     - unset: SLVT's leakage priced at 4% of a cell's size, medium effort
+     - ``leak_price 0.01``, medium effort
+   * - ``grade_spare_reach``
+     - the spare edit and the spare check
+     - unset, so the 25 um of release 1.2 holds
+     - 19 um
+   * - ``BENCH_PERIOD_NS``
+     - the bench's period plusarg
+     - 1
+     - 0.909
+
+The make variables are set by ``eco/release_2_0/release.mk`` and the
+settings by ``eco/release_2_0/settings.tcl``. With ``OUTLINE_DEF`` set, the
+floorplan derives none of the outline. It reads the die area, the core as the
+bounding box of the rows and the layer and box of every signal pin from that
+DEF, and fails if a port has no pin there or a pin has no port. The DEF is
+``eco/release_2_0/outline.def``, which ``scripts/outline_def.py`` writes from
+release 1.3's final DEF and which is committed, so that release 2.0 builds
+without the layouts of releases 1.0 to 1.3. ``make release-2.0-outline``
+writes it again from the rebuilt release 1.3 layout and fails on any
+difference, and on a copy of that DEF with one pin moved. A resynthesis
+at 909 ps moves the cell area, and a die derived from it would move the core
+and every pin. The macros are placed by the same rules in the core so read,
+and keep their pairs, orientations and sides of the data flow.
+
+Releases 1.0 to 1.3 are built with every input at its default. The record
+checks of their sign-off runs in ``make signoff``, which hold each run's main
+figures to those recorded in ``runs/signoff.csv``, check that the defaults
+rebuild them unchanged.
+
+Build and sign-off
+~~~~~~~~~~~~~~~~~~
+
+The flow runs from synthesis to the ECO stage in ``build/acm_2_0_base/``
+(``make release-2.0-eco``), and ``make release-2.0-check`` holds the placed
+design to the floorplan targets and runs sign-off's early checks on it. The
+spare edit of release 1.2 (``eco/release_1_2/spares.tcl``, with its island
+script unchanged) then runs at the grade's reach on a copy of that database
+in ``build/acm_2_0/`` (``make release-2.0-edit``). The ECO stage runs again on
+the edited database, and fill, the final checks, GDS, the hand-off views at
+909 ps and the two-instance comparison follow (``make release-2.0-layout``).
+``make release-2.0-checks`` adds the bench at 909 ps, with the probes into
+the core that sign-off's bench may not hold, the spare check at the grade's
+reach and the project's own checks. ``make signoff-2.0`` runs all of these
+and the sign-off run.
+
+Release 2.0 is signed off by ``signoff/acm_2_0.toml``. It includes the same
+locked limits, whose 1.0 ns for ``core_clk`` in func is the longest period
+allowed, and its own goal holds that period to at most 0.909 ns. It carries
+the modes of release 1.3 on the constraints of release 2.0, and its macros,
+inserted scan, crossings, faults and kept mutants. Its design and bench point
+at the release 2.0 copy, so that sign-off's bench runs at the design file's
+0.909 ns, and its equivalence reference is the synthesis of that copy. Each
+fault entry builds the copy again with ``make release-2.0-tree``, so that a
+fault planted in rtl/ reaches the sources that the bench reads. The
+``[frozen]`` table starts from the final layout of release 1.3 and keeps the
+ports, pins, pin order and outline. The goals of release 1.3 on changed cells
+and nets, and its held layers, are left out, because a new layout changes
+every cell.
+
 Threshold voltages
 ------------------
 
@@ -1326,7 +1643,8 @@ Sign-off's faults check applies six deliberate patches from ``tests/faults/``
 to a copy of the RTL, each of which removes the fix of one finding of
 Titawin-ACM design review, and the bench must fail with each of them.
 
-Beyond sign-off, the project's own scripts run the scan shift simulation, a
+Beyond sign-off, the project's own scripts run the scan shift simulation (the
+final netlist with the kit's own cell models, from an unknown state), a
 short four-state simulation in which no control output is unknown after reset,
 the two-instance comparison, the floorplan check, and the clock tree and SLVT
 figures that sign-off does not measure.
