@@ -71,3 +71,9 @@ bank 3 1.6 ps at FF) and was not kept. On the final layout the clock tree check 
 by the tree stage's hold repair and the ECO stage (+6.1 ps at FF), and sign-off judges it.
 
 Not run here: sign-off, which follows in its own record.
+
+The routed layout, drawn by ``flow/picture.tcl`` (``make release-2.0-picture``) from this run's final DEF: the same
+macro places as release 1.3, the stream corridor between the south and north pairs, and the pins of release 1.3.
+
+.. image:: acm_2_0_routed.png
+   :width: 300
