@@ -623,7 +623,8 @@ at 909 ps leave 229 ps inside the stream ports, against about 194 ps and
 347 ps used (port slack of run signoff-10). The hop takes 818 of the 909 ps.
 The scan ports keep 40% of the period in func. The SRAM paths keep 639 ps
 after the macro and 784 ps before it, against a minimum macro period of
-157 ps, and the SRAM clock leads hold because the pin flops stay LVT. The
+157 ps, and the SRAM clock leads were expected to hold because the pin flops
+stay LVT. The
 crossing and reset bound of 909 ps, the port register bar of 5% of the period
 against 13.4 ps measured in release 1.3 (signoff-10), the locked 1.0 ns as the
 longest period with a goal of 0.909 ns, and the bench's period plusarg were
@@ -631,4 +632,19 @@ checked. So were the IR estimate with the SRAM power scaled by 1.1, the cell
 ceiling, the utilization headroom in the fixed outline, the SLVT share, the
 faults built into the release 2.0 copy of the sources, and the lock. The time
 and memory of a ``make signoff`` of five releases could not be checked,
-because no run with three sign-off runs side by side has been measured.
+because no run with three sign-off runs side by side had been measured.
+
+Status so far. Release 2.0's first sign-off run (run signoff-12) passed the
+frozen outline, pins and pin order with 0 changes each and the die area goal
+(R22), and its goals, the period among them, with the change goals left out
+(R25). The spare check on the release 2.0 layout passed at 19 um, with a worst
+distance of 18.3 um (R24, run grade-01). The constraints written out from the
+shared files with their defaults equal the released ones line for line, and
+release 2.0's sign-off run counts one maximum delay, 0.909 ns; the record
+checks of releases 1.0 to 1.3 with the new inputs wait for the release run
+(R23). Run signoff-11 measured four releases with three sign-off runs side by
+side: 184 minutes and 42.6 GB at most. Two expectations did not hold on the
+layout: three SRAM clocks lead their pin registers by 13.6 to 18.8 ps at FF,
+under the 20 ps window, with hold met by repair, and the locked bench's
+overrun run cannot meet its planned case at 909 ps, so it and the checks
+built on it stand in ``tb/pending`` (run signoff-12).
