@@ -66,7 +66,10 @@ The tree stage chose chains that lead each SRAM's pin registers by 20 to 40 ps a
 hung from the trunk (model, sums, banks 2 and 3) lead by only 6.0 to 17.1 ps. The registers' tree is shorter than release 1.3's (insertion at SS 251.9 ps against
 260.6 ps), so a far macro's chain from the trunk arrives close to the registers' mean, and closer at FF. A second run from the same
 placement allowed LVT buffers alone in the SRAM chains (``sram_buffer_flavors``); it was worse (model 0.1 ps and
-bank 3 1.6 ps at FF) and was not kept. On the final layout the clock tree check reads leads at FF of 13.6 ps
+bank 3 1.6 ps at FF) and was not kept. A third, also from the same placement, widened the window to 28 to 55 ps
+(``sram_lead_low`` and ``sram_lead_high``): after the tree stage it raised most leads at FF (banks 0, 1 and the
+stores to 29 to 37 ps, bank 3 to 11.1 ps) but left the model macro at 5.9 ps, whose chain already starts on the net
+below the root, so it was not kept either. On the final layout the clock tree check reads leads at FF of 13.6 ps
 (model), 16.8 ps (bank 3) and 18.8 ps (bank 0), and 21.5 to 25.5 ps at the others. Hold into those macros is met
 by the tree stage's hold repair and the ECO stage (+6.1 ps at FF), and sign-off judges it.
 
