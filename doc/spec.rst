@@ -1412,7 +1412,9 @@ each later stage, so no macro moved and no RTL change was made
 lead their pin registers by less than the 20 ps window at FF (13.6 to 18.8
 ps), the two farthest among them hung from the clock trunk, because the
 registers' tree is shorter than release 1.3's. Their hold is met by repair,
-and LVT-only chain buffers made the leads worse.
+and neither LVT-only chain buffers nor a wider
+window (28 to 55 ps) brought the model macro's lead at FF above 6 ps after the
+tree stage (run grade-01).
 
 Flow inputs
 ~~~~~~~~~~~
