@@ -32,7 +32,15 @@ to fail first on its planned case, fails on a copy of the sources with that faul
 a copy, failed first at 52,928 ns).
 
 These items are listed in ``tb/pending``, which the locked list allows while a speed change is open. A second run,
-``--only bench,coverage,mutants,gatesim,faults`` into its own folder, read them as open, so nothing else fails.
+``--only bench,coverage,mutants,gatesim,faults`` into its own folder, read them as open. A third, the whole run on
+the same layout from commit 102c0d7 with nothing uncommitted (09:42 to 10:23), ended
+
+.. code-block:: text
+
+   SIGNOFF OPEN acm_2_0 (not signed off): 26 passed; open: bench, coverage, mutants, gatesim, faults;
+   not applicable: antenna, rebuilt, levels
+
+with its record check passing 18 of 18 figures against the rows that the first run wrote.
 
 What passed
 -----------
