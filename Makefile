@@ -55,7 +55,7 @@ export FLOW_HOME
 
 .PHONY: all synth floorplan place cts route eco finish gds equivalence bench check clean views pair own-checks check-cases
 .PHONY: clock-check vt-check final-floorplan scan-check unknown-check
-.PHONY: ci check-floorplan check-floorplan-cases picture signoff signoff-1.0 release-signoffs power-sources port-slack
+.PHONY: ci check-floorplan check-floorplan-cases picture signoff signoff-1.0 release-signoffs power-sources port-slack release-table
 .DELETE_ON_ERROR:
 
 all: place
@@ -293,6 +293,10 @@ port-slack:
 	    grep '^port slack ' $(PORT_SLACK)/$${mode}_$$corner.log; \
 	done; done
 	$(call fails_on,CHECK_CASE=tests/cases/port_slack_load.tcl $(call port_slack,func,SS),port_slack,port slack)
+
+# release 1.3 against release 2.0, every figure from the sign-off runs and own checks of the last make signoff
+release-table:
+	python3 scripts/release_table.py $(BUILD) acm_1_3 acm_2_0
 
 include eco/release_1_1/release.mk
 include eco/release_1_2/release.mk
