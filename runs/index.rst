@@ -266,3 +266,15 @@ this table. A change to rtl/ after the RTL freeze has a record of its own: rtl-0
      - sign-off drc pass
      - 21,406
      - signoff-12.rst
+   * - signoff-13
+     - 714b135
+     - the release run of release 2.0: make signoff from a clean clone, five releases, SIGNOFF PASS for 1.0 to 1.3
+       and SIGNOFF OPEN for 2.0 (the bench's overrun run), 140 minutes
+     - 55,863
+     - +32.7
+     - 0
+     - +6.1 (FF)
+     - 0
+     - sign-off drc pass
+     - 21,406
+     - signoff-13.rst
