@@ -648,3 +648,12 @@ layout: three SRAM clocks lead their pin registers by 13.6 to 18.8 ps at FF,
 under the 20 ps window, with hold met by repair, and the locked bench's
 overrun run cannot meet its planned case at 909 ps, so it and the checks
 built on it stand in ``tb/pending`` (run signoff-12).
+
+Status after the release run. Run signoff-13, ``make signoff`` from a clean
+clone of commit 714b135, built releases 1.0 to 2.0 in 140 minutes with at
+most 40.9 GB of used memory and exit status 0. The record checks of releases
+1.0 to 1.3 passed with the new inputs at their defaults, every figure equal
+to its recorded digits (R23 closed). Release 2.0's run again passed the frozen
+outline, pins and pin order, the die area and period goals (R22, R25) and
+the spare check at 19 um (R24), and ended SIGNOFF OPEN on the bench's
+overrun run alone, as in signoff-12.

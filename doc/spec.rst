@@ -1392,10 +1392,11 @@ currents, so the drop with the SRAM power scaled is at most 1.1 times the
 drop that sign-off reports, and that bound is the estimate held to the
 block's 1.5% (section Power grid).
 
-On the release 2.0 layout (run signoff-12) the workload at 909 ps gives 31.6
-mW, of which 26.0 mW is the SRAMs' stated power, 1.8 mW the clock and 0.09 mW
-leakage. Sign-off reads a static drop of 0.48% on VDD and 0.51% on VSS, so the
-estimate with the SRAM power scaled by 1.1 is at most 0.53% and 0.56%.
+On the release 2.0 layout (runs signoff-12 and signoff-13) the workload at
+909 ps gives 31.6 mW, of which 26.0 mW is the SRAMs' stated power, 1.8 mW the
+clock and 0.09 mW leakage. Sign-off reads a static drop of 0.48% on VDD and
+0.51% on VSS, so the estimate with the SRAM power scaled by 1.1 is at most
+0.53% and 0.56%.
 
 Thresholds and closure
 ~~~~~~~~~~~~~~~~~~~~~~
