@@ -258,19 +258,20 @@ power-sources: $(RESULTS)/final.def scripts/power_sources.py
 	    (echo "signoff/acm.power.toml is stale: copy $(RESULTS)/acm.power.toml over it"; exit 1)
 
 # Everything from a clean checkout to GDS, the hand-off views, the project's own checks and the sign-off runs of
-# releases 1.0 to 1.3 and 2.0. Once release 1.0's ECO database stands, its sign-off runs beside the layouts of the
+# releases 1.0 to 1.3 and 2.0.1. Once release 1.0's ECO database stands, its sign-off runs beside the layouts of the
 # later releases, which are built one after the other, release 2.0's last, and then beside the sign-off runs of
-# releases 1.1 and 1.2 and release 1.3's failing cases. The sign-off runs of releases 1.3 and 2.0 follow side by side,
-# after release 2.0's outline is checked against release 1.3's final DEF. Each run takes SIDE_JOBS checks at a time
-# beside the others. Four sign-off runs side by side took more than the 48 GB of memory, and the kernel stopped one of
-# them; three took 42.6 GB at most.
+# releases 1.1 and 1.2 and release 1.3's failing cases. The sign-off runs of releases 1.3 and 2.0.1 follow side by
+# side, after release 2.0's outline is checked against release 1.3's final DEF. Release 2.0.1 is release 2.0's layout
+# signed off with the bench patch, so release 2.0 is laid out once and has no sign-off run of its own here. Each run
+# takes SIDE_JOBS checks at a time beside the others. Four sign-off runs side by side took more than the 48 GB of
+# memory, and the kernel stopped one of them; three took 42.6 GB at most.
 SIDE_JOBS ?= 5
 
 signoff: $(RESULTS)/eco.odb
-	$(MAKE) release-2.0-tree
+	$(MAKE) release-2.0.1-tree
 	$(MAKE) -j 2 SIGNOFF_JOBS=$(SIDE_JOBS) signoff-1.0 release-signoffs
 	$(MAKE) release-2.0-outline
-	$(MAKE) -j 2 SIGNOFF_JOBS=$(SIDE_JOBS) signoff-1.3-run signoff-2.0-run
+	$(MAKE) -j 2 SIGNOFF_JOBS=$(SIDE_JOBS) signoff-1.3-run signoff-2.0.1-run
 
 signoff-1.0: $(RESULTS)/final.gds $(SRAM_POWER_VIEWS) power-sources views pair own-checks check-cases
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/acm
@@ -278,7 +279,7 @@ signoff-1.0: $(RESULTS)/final.gds $(SRAM_POWER_VIEWS) power-sources views pair o
 
 release-signoffs:
 	$(MAKE) release-1.1-checks release-1.1-cases release-1.2-checks release-1.2-cases spare-picture \
-	    release-1.3-checks release-1.3-picture release-2.0-checks release-2.0-picture
+	    release-1.3-checks release-1.3-picture release-2.0-checks release-2.0-picture release-2.0.1-bench
 	$(MAKE) -j 3 THREADS=2 signoff-1.1-run signoff-1.2-run release-1.3-cases
 
 # worst slack of each port group in each mode, timed on the sign-off run's own layout, parasitics and libraries
@@ -294,14 +295,16 @@ port-slack:
 	done; done
 	$(call fails_on,CHECK_CASE=tests/cases/port_slack_load.tcl $(call port_slack,func,SS),port_slack,port slack)
 
-# release 1.3 against release 2.0, every figure from the sign-off runs and own checks of the last make signoff
+# release 1.3 against release 2.0.1, every figure from the sign-off runs and own checks of the last make signoff;
+# release 2.0.1's layout and own checks are release 2.0's
 release-table:
-	python3 scripts/release_table.py $(BUILD) acm_1_3 acm_2_0
+	python3 scripts/release_table.py $(BUILD) acm_1_3 acm_2_0_1:acm_2_0
 
 include eco/release_1_1/release.mk
 include eco/release_1_2/release.mk
 include eco/release_1_3/release.mk
 include eco/release_2_0/release.mk
+include eco/release_2_0_1/release.mk
 
 # continuous integration, the test command of the README
 ci:
