@@ -79,3 +79,19 @@ acm_2_0,setup_slack_ns,0.032726
 acm_2_0,synth_cells,48381
 acm_2_0,timed_endpoints,54686
 acm_2_0,wire_length_um,478437
+acm_2_0_1,bench_lanes,8
+acm_2_0_1,bench_sample_cycles,257
+acm_2_0_1,cell_area_um2,9298.54
+acm_2_0_1,core_area_um2,39271.5
+acm_2_0_1,die_area_um2,40144.7
+acm_2_0_1,excepted_endpoints,1744
+acm_2_0_1,exceptions,8
+acm_2_0_1,hold_slack_ns,0.006097
+acm_2_0_1,max_delays_ns,0.909
+acm_2_0_1,period_ns,0.909
+acm_2_0_1,power_mw,31.6267
+acm_2_0_1,sample_cycles_over_ideal,0
+acm_2_0_1,setup_slack_ns,0.032726
+acm_2_0_1,synth_cells,48381
+acm_2_0_1,timed_endpoints,54686
+acm_2_0_1,wire_length_um,478437

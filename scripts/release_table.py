@@ -2,7 +2,8 @@
 """Print a reStructuredText table that sets two releases side by side, from one make signoff run's build folder.
 
 Usage: release_table.py BUILD RELEASE_A RELEASE_B, where a release is the name of its build folder (acm, acm_1_3,
-acm_2_0). Each figure is read from the sign-off run of that release (BUILD/signoff/NAME/report.json and its timing
+acm_2_0), or NAME:FOLDER where a sign-off run NAME judges the layout of another release's folder (acm_2_0_1:acm_2_0).
+Each figure is read from the sign-off run of that release (BUILD/signoff/NAME/report.json and its timing
 tables) or from the project's own checks in BUILD/NAME (clock tree, spare check, scan shift, two-instance comparison,
 port slack, and the threshold mix of the hand-off netlist). A figure that cannot be found or parsed stops the script
 with an error; nothing is filled in.
@@ -41,10 +42,11 @@ def ps(value_ns):
 
 
 class Release:
-    def __init__(self, build, name):
+    def __init__(self, build, release):
+        name, _, folder = release.partition(":")
         self.build = build
         self.name = name
-        self.folder = os.path.join(build, name)
+        self.folder = os.path.join(build, folder or name)
         self.signoff = os.path.join(build, "signoff", name)
         report_path = os.path.join(self.signoff, "report.json")
         self.report = json.loads(read(report_path))
@@ -297,7 +299,7 @@ def main(argv):
     except Missing as error:
         print(f"release table: FAIL: {error}", file=sys.stderr)
         return 1
-    print(table(["Figure", first, second], rows))
+    print(table(["Figure", first.partition(":")[0], second.partition(":")[0]], rows))
     return 0
 
 
