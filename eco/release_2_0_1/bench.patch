@@ -1,6 +1,6 @@
 --- a/tb/acm_bench_pkg.sv
 +++ b/tb/acm_bench_pkg.sv
-@@ -11,10 +11,26 @@
+@@ -11,10 +11,25 @@
    // the lanes are free this many cycles more than SPAN after a hand-over (interface, section Overrun)
    localparam int RELEASE_DELAY = 23;
    localparam int ABORT_BEATS = 32;
@@ -15,6 +15,9 @@
 +  // clock edges in ps, from which acm_tb drives both clocks
 +  localparam longint CFG_OFFSET_PS = 237;
 +
++  // the last cfg_clk falling edge, set by acm_tb before it drives the edge
++  longint cfg_fall_ps = 0;
++
 +  function automatic longint period_ps(real period_ns);
 +    return longint'(period_ns * 1000.0);
 +  endfunction
@@ -23,14 +26,10 @@
 +  function automatic longint low_ps(real period_ns);
 +    return period_ps(period_ns) - period_ps(period_ns) / 2;
 +  endfunction
-+
-+  function automatic longint now_ps();
-+    return longint'($realtime * 1000.0);
-+  endfunction
  
    localparam bit [7:0] ADDR_INFO = 8'h00;
    localparam bit [7:0] ADDR_STATUS = 8'h01;
-@@ -1515,32 +1531,70 @@
+@@ -1515,33 +1530,74 @@
        solve_as_integration_ends(band);
      endtask
  
@@ -74,7 +73,7 @@
 +        // to the core on the second cfg_clk rise after it. The write is kept off any fall whose request rise lies
 +        // within a quarter core period of a core_clk rise, so that the synchronizer's first stage takes it in
 +        // the cycle computed here.
-+        fall = now_ps() + (100 + BLOCK_SAMPLES * SAMPLE_BEATS + span + SOLVE_LEAD) * core_ps;
++        fall = cfg_fall_ps + (100 + BLOCK_SAMPLES * SAMPLE_BEATS + span + SOLVE_LEAD) * core_ps;
 +        write_fall = CFG_OFFSET_PS + ((fall - CFG_OFFSET_PS + cfg_ps - 1) / cfg_ps) * cfg_ps;
 +        forever begin
 +          request_rise = write_fall + cfg_ps + cfg_low;
@@ -91,26 +90,30 @@
          end
 -        wait_core_cycle(origin + 100 + BLOCK_SAMPLES * SAMPLE_BEATS + span + SOLVE_LEAD);
 +
-+        while (now_ps() < write_fall - cfg_ps) begin
++        while (cfg_fall_ps < write_fall - cfg_ps) begin
 +          @(negedge pins.cfg_clk);
 +        end
-+        if (now_ps() != write_fall - cfg_ps || (now_ps() % core_ps != 0 && core_cycle != now_ps() / core_ps)) begin
++        if (cfg_fall_ps != write_fall - cfg_ps || (cfg_fall_ps % core_ps != 0 && core_cycle != cfg_fall_ps / core_ps)) begin
 +          fail($sformatf("solve trial %0d: clock edges not where placed (cfg_clk fall at %0d ps, core cycle %0d, expected %0d ps and %0d)",
-+                         trial, now_ps(), core_cycle, write_fall - cfg_ps, (write_fall - cfg_ps) / core_ps));
++                         trial, cfg_fall_ps, core_cycle, write_fall - cfg_ps, (write_fall - cfg_ps) / core_ps));
 +        end
          clip_held = clip_value;
          clip_start(1'b0, 1'b0);
          write_register(ADDR_COMMAND, OP_SOLVE);
          read_status(status);
          taken[trial] = !status[COMMAND_REFUSED];
-+        $display("solve trial %0d: request sampled %0d cycles past SPAN after the block, %s", trial,
-+                 SOLVE_LEAD - trial, taken[trial] ? "taken" : "refused");
          if (taken[trial]) begin
++          $display("solve trial %0d: request sampled %0d cycles past SPAN after the block, taken", trial, SOLVE_LEAD - trial);
++        end else begin
++          $display("solve trial %0d: request sampled %0d cycles past SPAN after the block, refused", trial, SOLVE_LEAD - trial);
++        end
++        if (taken[trial]) begin
            check_status(status, 32'hf7, 32'h15, $sformatf("solve taken as the integration ends, trial %0d", trial));
            integrate_captured();
+           model.solve_sums(shadow[ADDR_STRIP], shadow[ADDR_SHIFT]);
 --- a/tb/acm_tb.sv
 +++ b/tb/acm_tb.sv
-@@ -78,22 +78,31 @@
+@@ -78,22 +78,33 @@
  
    // clocks
  
@@ -141,11 +144,13 @@
 +    low = low_ps(cfg_period_ns());
 +    high = period_ps(cfg_period_ns()) - low;
 +    #(CFG_OFFSET_PS * 1ps);
++    cfg_fall_ps = CFG_OFFSET_PS;
      forever begin
 -      #(half);
 +      #(low * 1ps);
 +      pins.cfg_clk = ~pins.cfg_clk;
 +      #(high * 1ps);
++      cfg_fall_ps += low + high;
        pins.cfg_clk = ~pins.cfg_clk;
      end
    end
