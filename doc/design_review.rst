@@ -657,3 +657,41 @@ to its recorded digits (R23 closed). Release 2.0's run again passed the frozen
 outline, pins and pin order, the die area and period goals (R22, R25) and
 the spare check at 19 um (R24), and ended SIGNOFF OPEN on the bench's
 overrun run alone, as in signoff-12.
+
+Review of the release 2.0.1 change
+----------------------------------
+
+Release 2.0's sign-off runs showed one fault that the review of release 2.0
+had not found. It lies in the locked bench, not in the design, and release
+2.0.1 repairs it with a testbench patch of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 8 30 27 22
+
+   * - Finding
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R26 The bench's solve trials hold for one clock ratio
+     - serious
+     - The overrun run writes COMMAND on the first ``cfg_clk`` falling edge
+       after a fixed core cycle, with a lead of 16 core cycles chosen at
+       1.0 ns, and ends the block one core cycle later in each of eight
+       trials. The request crosses on ``cfg_clk`` edges, so its latency in
+       core cycles grows with the ratio of the clocks and shifts from trial
+       to trial where the ratio is not whole. At 909 ps every request reaches
+       the core after the integration has ended, all eight solves are taken,
+       and the check of exactly one change fails. Release 2.0 cannot pass the
+       bench, its gate-level runs, coverage, mutants or the fault that only
+       this run catches.
+     - ``eco/release_2_0_1/bench.patch``, applied after the release 1.3
+       patch, drives both clocks in whole ps and places each trial's write
+       from the two periods and the ``cfg_clk`` offset, so that the core
+       samples the request one core cycle earlier against the block's end in
+       each trial, from 25 to 18 cycles past SPAN, at any ratio. Every
+       assertion stays. The whole bench is swept over four ``core_clk`` and
+       two ``cfg_clk`` periods.
+     - ``make release-2.0.1-bench`` and ``make release-2.0.1-sweep`` (run
+       bench-01), and the sign-off run of release 2.0.1

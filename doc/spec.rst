@@ -1267,7 +1267,9 @@ specification requires, so the planned refusal never arises. The run fails on
 that case first, and its later errors follow because the bench stops waiting
 for busy to fall once an error is counted. ``make release-2.0-bench`` runs
 the eleven and requires the overrun run to fail on that case first, so that
-the row is taken out once the run passes. LVT stays the base threshold, and
+the row is taken out once the run passes. Release 2.0.1 places the trials
+against ``core_clk`` with a bench patch of its own (section Release 2.0.1:
+release 2.0 signed off), and the row stays as release 2.0's record. LVT stays the base threshold, and
 SLVT may be used on at most 28% of cells, on the paths that need it (section
 Threshold voltages).
 
@@ -1532,6 +1534,32 @@ ports, pins, pin order and outline. The goals of release 1.3 on changed cells
 and nets, and its held layers, are left out, because a new layout changes
 every cell.
 
+Release 2.0.1: release 2.0 signed off
+-------------------------------------
+
+Release 2.0.1 is the layout of release 2.0, unchanged, signed off with a
+testbench that places the overrun run's solve trials against ``core_clk``
+(section Verification). Its function, ports, views and every figure of the
+layout are those of release 2.0.
+
+The sources are the release 2.0 copy with ``eco/release_2_0_1/bench.patch``
+applied after it, in ``build/acm_2_0_1/tree/`` (``make release-2.0.1-tree``).
+The patch changes the testbench alone, and the RTL and model of the copy
+equal those of release 2.0 and release 1.3. ``tb/`` and the release 1.1 and
+1.3 patches stay as released.
+
+``signoff/acm_2_0_1.toml`` is the configuration of release 2.0 with its
+design, bench and faults at the release 2.0.1 copy. The layout, its
+synthesis as the equivalence reference, the modes, crossings, the
+``[frozen]`` table and the goal of at most 0.909 ns for ``core_clk`` are
+release 2.0's, and the record check holds every recorded figure to release
+2.0's digits. ``make release-2.0.1-bench`` runs the twelve runs of the
+patched bench at 909 ps and at 1.0 ns, with and without the probes into the
+core, and the bad input described in section Verification. ``make
+signoff`` lays out release 2.0 once and runs the sign-off of release 2.0.1
+in place of that of release 2.0. ``signoff/acm_2_0.toml`` stays as release
+2.0's record.
+
 Threshold voltages
 ------------------
 
@@ -1641,6 +1669,47 @@ read against the model. It has these runs:
 
 For release 1.1 the bench runs on the patched copy of the RTL, the model and
 the testbench (section Repair after routing).
+
+The bench drives both clocks in whole picoseconds, low phase first.
+``core_clk`` starts at time zero, and ``cfg_clk`` starts 237 ps later, which
+keeps their edges apart. Where a period is an odd number of picoseconds the
+low phase is the longer one, so a 909 ps clock is 455 ps low and 454 ps high.
+Register accesses start on a ``cfg_clk`` falling edge. Most runs place them
+against ``cfg_clk`` alone, and their outcome does not depend on the ratio of
+the two clocks.
+
+The overrun run's trials of a solve requested as an integration ends need
+the request to reach the core in a chosen ``core_clk`` cycle (release 2.0.1).
+For each trial the bench computes, from the two periods and the 237 ps
+offset, the falling edge on which it raises ``reg_req``, the second
+``cfg_clk`` rising edge after it, on which the register port raises its
+request to the core, and the next ``core_clk`` rising edge, on which the
+core's synchronizer first samples that request. A falling edge whose request
+would rise within a quarter of a core period of a ``core_clk`` rising edge
+is passed over for the next one. The trial's block is then placed so that
+the request is first sampled 25 cycles after the block's last beat plus SPAN
+in the first trial, and one cycle earlier in each of the seven others, down
+to 18. The core's first idle cycle falls at 22, so trials 0 to 3 are taken
+and 4 to 7 refused at every ratio. The run requires the first trial taken,
+the last refused, exactly one change, and with the probes exactly one solve
+taken in the core's first idle cycle. It fails if the clock edges are not
+where the computation puts them. The two ``cfg_clk`` cycles of the register
+port are the design's and not a rule of the interface, so a change to them
+would move every trial by one ``cfg_clk`` period and fail the run.
+
+``make release-2.0.1-bench`` also applies
+``tests/cases/solve_refused_first_idle.patch``, a core that refuses a solve
+in its first idle cycle and takes it from the second, and requires the
+probes' check to fail at 909 ps and at 1.0 ns. Without the probes the
+outcome still changes once, so the bench at the ports alone cannot tell that
+core from a correct one.
+
+``make release-2.0.1-sweep`` runs the whole bench with the probes over
+``core_clk`` periods of 0.8, 0.909, 1.0 and 1.25 ns against ``cfg_clk``
+periods of 4 and 10 ns, each run at its own seed and at that seed plus 10,
+192 runs in all. It is not part of CI or sign-off. ``make release-2.0-sweep``
+runs the locked bench of release 2.0 in the same way for comparison. Run
+bench-01 records both.
 
 Sign-off's faults check applies six deliberate patches from ``tests/faults/``
 to a copy of the RTL, each of which removes the fix of one finding of

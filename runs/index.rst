@@ -278,3 +278,16 @@ this table. A change to rtl/ after the RTL freeze has a record of its own: rtl-0
      - sign-off drc pass
      - 21,406
      - signoff-13.rst
+   * - bench-01
+     - d562fa9
+     - release 2.0.1 bench patch: the twelve runs at 909 ps and 1.0 ns with and without probes (48 of 48), the bad
+       input failing the probes' check at both periods, and the sweep over four core and two register clock periods
+       (192 of 192; the locked bench 180 of 192)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - bench-01.rst
