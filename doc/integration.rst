@@ -142,7 +142,8 @@ tree are release 1.2's. Setup and hold, clock insertion and skew, port skew,
 power and IR drop are as in release 1.2. The port slack of each group is
 within 1 ps of release 1.2's, but for the ``reg_*`` inputs, whose setup slack
 at SS falls by 5.6 ps to +5,147.5 ps on the address path into the version
-gate (the README's port table).
+gate (the port table in ``doc/releases.rst``, section Targets and results of
+release 1.3).
 
 Of the 1,144 spares, 1,142 are unused. ``doc/spares_1_2.txt`` still lists
 them all; spare13_aoi22_1 and spare10_oai22_0 are now in use, and the reach of
@@ -189,7 +190,8 @@ The LEF is unchanged, byte for byte, so the pins, their layers and order, the
 outline and the obstructions are those of releases 1.0 and 1.1. Release 1.2
 has the same worst setup and hold slack, clock insertion and skew, port skew,
 IR drop and power as release 1.1 (runs/signoff-09.rst), and the port slack of
-each group is within 1.5 ps of release 1.1's (the README's second table).
+each group is within 1.5 ps of release 1.1's (the port table in
+``doc/releases.rst``).
 
 .. image:: ../runs/acm_1_2_spares.png
    :width: 300
@@ -1001,8 +1003,8 @@ Release 1.1 moves the ``reg_*`` inputs' setup slack from +5,181.1 to
 and INFO bit 16. Every other figure moves by at most 1.5 ps, and the worst
 hold of each group at FF by at most 0.4 ps. Release 1.3 moves it again, to +5,147.5 ps,
 because ``reg_addr`` also feeds the version gate of INFO bit 17; every other
-figure of release 1.3 is within 1 ps of release 1.2's (the README gives the
-table).
+figure of release 1.3 is within 1 ps of release 1.2's (the port table in
+``doc/releases.rst``).
 
 In the two-instance comparison the channel is one ``BUFx4_ASAP7_75t_L`` a bit
 with 300 ps assigned at every corner, because the requirements give its delay
