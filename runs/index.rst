@@ -291,3 +291,15 @@ this table. A change to rtl/ after the RTL freeze has a record of its own: rtl-0
      - not run
      - not run
      - bench-01.rst
+   * - signoff-14
+     - 972f87d
+     - the release run of release 2.0.1: make signoff from a clean clone, releases 1.0 to 1.3 and release 2.0's layout,
+       SIGNOFF PASS for 1.0 to 1.3 and 2.0.1 (release 2.0's layout with the bench patch), 158 minutes
+     - 55,863
+     - +32.7
+     - 0
+     - +6.1 (FF)
+     - 0
+     - sign-off drc pass
+     - 21,406
+     - signoff-14.rst
