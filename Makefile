@@ -55,7 +55,7 @@ export FLOW_HOME
 
 .PHONY: all synth floorplan place cts route eco finish gds equivalence bench check clean views pair own-checks check-cases
 .PHONY: clock-check vt-check final-floorplan scan-check unknown-check
-.PHONY: ci check-floorplan check-floorplan-cases picture signoff signoff-1.0 release-signoffs power-sources port-slack release-table
+.PHONY: ci check-floorplan check-floorplan-cases check-place-cases picture signoff signoff-1.0 release-signoffs power-sources port-slack release-table
 .DELETE_ON_ERROR:
 
 all: place
@@ -245,6 +245,21 @@ check-floorplan-cases: $(RESULTS)/place.def
 	        echo "$$case: the check passed a broken input"; exit 1; fi; \
 	    grep -qE "^$$item +FAIL" $$log || { echo "$$case: no FAIL line for $$item"; tail -5 $$log; exit 1; }; \
 	    echo "$$case: $$item failed as it should"; \
+	done
+
+# the placement stage on a copy of the floorplan with each broken case, which must end in the failure its expect line gives
+PLACE_CASES = $(sort $(wildcard tests/cases/place_*.tcl))
+
+check-place-cases: $(RESULTS)/floorplan.odb $(PLACE_DEPS) $(PLACE_CASES)
+	for case in $(PLACE_CASES); do \
+	    item=$$(basename $$case .tcl); dir=$(abspath $(RESULTS))/cases/$$item; \
+	    expect=$$(sed -n 's/^# expect: //p' $$case); \
+	    test -n "$$expect" || { echo "$$case: no expect line"; exit 1; }; \
+	    rm -rf $$dir; mkdir -p $$dir; cp $(RESULTS)/floorplan.odb $$dir/; \
+	    if BUILD_DIR=$$dir CHECK_CASE=$(abspath $$case) $(call layout_in,$$dir,place,$(PLACE_SCRIPT)) > /dev/null 2>&1; then \
+	        echo "$$case: the placement stage passed a broken input"; exit 1; fi; \
+	    grep -E "$$expect" $$dir/place.log || { echo "$$case: no line matching '$$expect'"; tail -5 $$dir/place.log; exit 1; }; \
+	    echo "$$case: the placement stage failed as it should"; \
 	done
 
 # the layout picture for the README

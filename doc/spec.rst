@@ -882,7 +882,11 @@ gains macro leaves about 22 um on each side to the north pairs. The macros
 have a 2 um halo. Placement, pins and macros are set by Tcl that finds
 objects by query. The floorplan check in CI holds the placed design to the
 utilization, halos, pin sides, matched stream tracks, macro orientation,
-chains and routing layers.
+chains and routing layers. The placement stage fails on any warning or error
+from reading the constraints and on any endpoint that the timer reports as
+unconstrained, naming the endpoints; its failing case in tests/cases/ takes
+the driver of ``res_last`` out of timing and runs in CI on release 2.0's
+floorplan.
 
 Power grid
 ----------

@@ -361,7 +361,7 @@ with_output_to_variable limit_text { report_check_types -violators -max_slew -ma
 set fd [open [file join $report_dir cts_limits.txt] w]
 puts $fd $limit_text
 close $fd
-set limit_count [regexp -all {VIOLATED} $limit_text]
+set limit_count [regexp -all -nocase {VIOLATED} $limit_text]
 with_output_to_variable area_text { report_design_area }
 
 lappend summary {*}[timing_summary cts] {*}$clock_lines {*}$port_lines {*}$sram_lines \

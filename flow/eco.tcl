@@ -76,7 +76,7 @@ proc route_violations {report} {
     return 0
   }
   set fd [open $report]
-  set count [regexp -all -line {^violation type} [read $fd]]
+  set count [regexp -all -line -nocase {^violation type} [read $fd]]
   close $fd
   return $count
 }

@@ -41,7 +41,7 @@ drt::check_drc -output_file $drc_report
 set violations 0
 if {[file exists $drc_report]} {
   set fd [open $drc_report]
-  set violations [regexp -all -line {^violation type} [read $fd]]
+  set violations [regexp -all -line -nocase {^violation type} [read $fd]]
   close $fd
 }
 if {$violations > 0} {
@@ -92,7 +92,7 @@ with_output_to_variable limit_text { report_check_types -violators -max_slew -ma
 set fd [open [file join $report_dir final_limits.txt] w]
 puts $fd $limit_text
 close $fd
-lappend summary "final slew, capacitance and fanout violations: [regexp -all {VIOLATED} $limit_text]"
+lappend summary "final slew, capacitance and fanout violations: [regexp -all -nocase {VIOLATED} $limit_text]"
 
 report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 -fields {fanout capacitance slew} \
   > [file join $report_dir final_setup_paths.txt]

@@ -16,9 +16,13 @@ set ::clock_tree_built 0
 with_output_to_variable sdc_messages { read_sdc $sdc_file }
 puts -nonewline $sdc_messages
 foreach line [split $sdc_messages \n] {
-  if {[string match *WARNING* $line] || [string match *ERROR* $line]} {
+  if {[string match -nocase *WARNING* $line] || [string match -nocase *ERROR* $line]} {
     lappend failures "constraints: $line"
   }
+}
+# a broken constraint for the stage's failing cases in tests/cases
+if {[info exists ::env(CHECK_CASE)]} {
+  source $::env(CHECK_CASE)
 }
 source [file join $platform_dir setRC.tcl]
 set_dont_use $dont_use_cells
@@ -45,8 +49,20 @@ with_output_to_variable setup_messages { check_setup -unconstrained_endpoints -v
 set fd [open [file join $report_dir unconstrained.txt] w]
 puts $fd $setup_messages
 close $fd
-if {[regexp {WARNING} $setup_messages]} {
-  lappend failures "constraints: unconstrained endpoints, see reports/unconstrained.txt"
+# the timer prints a count line and then one endpoint a line
+if {[regexp -nocase {unconstrained endpoint} $setup_messages]} {
+  set endpoints {}
+  foreach line [split $setup_messages \n] {
+    set line [string trim $line]
+    if {$line ne "" && ![regexp -nocase {unconstrained endpoint} $line]} {
+      lappend endpoints $line
+    }
+  }
+  set shown [join [lrange $endpoints 0 19] " "]
+  if {[llength $endpoints] > 20} {
+    append shown " and [expr {[llength $endpoints] - 20}] more"
+  }
+  lappend failures "unconstrained endpoints: [llength $endpoints], $shown (reports/unconstrained.txt)"
 }
 
 set core [$block getCoreArea]
@@ -162,13 +178,13 @@ puts $fd $route_text
 close $fd
 set congestion {}
 foreach line [split $route_text \n] {
-  if {[regexp {GRT-9038} $line]} {
+  if {[regexp -nocase {GRT-9038} $line]} {
     set overflow $line
   }
-  if {[regexp {^Total +[0-9]+ +[0-9]+ +([0-9.]+%)} $line match usage]} {
+  if {[regexp -nocase {^Total +[0-9]+ +[0-9]+ +([0-9.]+%)} $line match usage]} {
     lappend congestion "global route uses $usage of the routing tracks"
   }
-  if {[regexp {GRT-9011} $line]} {
+  if {[regexp -nocase {GRT-9011} $line]} {
     lappend congestion $line
   }
 }

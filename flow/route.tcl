@@ -33,15 +33,18 @@ close $fd
 set overflow_limit 50
 set summary {}
 foreach line [split $route_text \n] {
-  if {[regexp {GRT-9038|GRT-9011} $line]} {
-    set last([lindex [regexp -inline {GRT-[0-9]+} $line] 0]) $line
+  if {[regexp -nocase {GRT-9038|GRT-9011} $line]} {
+    set last([string toupper [lindex [regexp -nocase -inline {GRT-[0-9]+} $line] 0]]) $line
   }
-  if {[regexp {^Total +[0-9]+ +[0-9]+ +([0-9.]+%) +[0-9]+ */ *[0-9]+ */ *([0-9]+)} $line match usage overflow]} {
+  if {[regexp -nocase {^Total +[0-9]+ +[0-9]+ +([0-9.]+%) +[0-9]+ */ *[0-9]+ */ *([0-9]+)} $line match usage overflow]} {
     lappend summary "global route: $usage of the tracks used, overflow $overflow"
     if {$overflow > $overflow_limit} {
       lappend failures "global route: overflow on $overflow tracks"
     }
   }
+}
+if {![info exists overflow]} {
+  lappend failures "global route: no usage table with an overflow figure in reports/route_global.txt"
 }
 foreach code {GRT-9038 GRT-9011} {
   if {[info exists last($code)]} {
@@ -84,7 +87,7 @@ proc route_violations {report} {
     return 0
   }
   set fd [open $report]
-  set count [regexp -all -line {^violation type} [read $fd]]
+  set count [regexp -all -line -nocase {^violation type} [read $fd]]
   close $fd
   return $count
 }

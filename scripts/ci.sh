@@ -68,9 +68,11 @@ step bench-1.1 make BUILD="$build" release-1.1-bench
 step bench-1.3 make BUILD="$build" release-1.3-bench
 step bench-2.0.1 make BUILD="$build" THREADS="$threads" release-2.0.1-bench
 
-# release 2.0's flow through global placement, then equivalence of its netlist with the RTL, sign-off's early checks
-# with the release 2.0.1 sources and the floorplan check with its failing cases
+# release 2.0's flow through global placement, the placement stage failing on each broken case, then equivalence of
+# its netlist with the RTL, sign-off's early checks with the release 2.0.1 sources and the floorplan check with its
+# failing cases
 step place-2.0 make BUILD="$build" THREADS="$threads" release-2.0-place
+step place-cases-2.0 make BUILD="$build" THREADS="$threads" release-2.0-place-cases
 step equivalence-2.0 make BUILD="$build" THREADS="$threads" release-2.0-equivalence
 step early-2.0.1 make BUILD="$build" THREADS="$threads" release-2.0.1-check
 step floorplan-2.0 make BUILD="$build" THREADS="$threads" release-2.0-floorplan

@@ -525,7 +525,7 @@ if {[catch {check_placement -verbose -report_file_name [file join $report_dir ed
 set violations 0
 if {[file exists $drc_report]} {
   set fd [open $drc_report]
-  set violations [regexp -all -line {^violation type} [read $fd]]
+  set violations [regexp -all -line -nocase {^violation type} [read $fd]]
   close $fd
 }
 if {$violations > 0} {

@@ -81,7 +81,7 @@ if {![file exists $drc_report]} {
   lappend failures "routing: no router report $drc_report"
 } else {
   set fd [open $drc_report]
-  set violations [regexp -all -line {^violation type} [read $fd]]
+  set violations [regexp -all -line -nocase {^violation type} [read $fd]]
   close $fd
 }
 if {$violations > 0} {

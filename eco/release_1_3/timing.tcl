@@ -31,7 +31,7 @@ foreach corner $corners {
 }
 
 with_output_to_variable limit_text { report_check_types -violators -max_slew -max_capacitance -max_fanout }
-set limit_count [regexp -all {VIOLATED} $limit_text]
+set limit_count [regexp -all -nocase {VIOLATED} $limit_text]
 lappend lines "edit $mode slew, capacitance and fanout violations: $limit_count"
 if {$limit_count > 0} {
   lappend failures "limits: $limit_count slew, capacitance or fanout violations in $mode"

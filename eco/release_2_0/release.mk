@@ -24,7 +24,7 @@ endif
 else ifeq ($(filter $(RESULTS),$(RELEASE_1_1) $(RELEASE_1_2) $(RELEASE_1_3)),)
 
 .PHONY: release-2.0-tree release-2.0-outline release-2.0-bench release-2.0-synth release-2.0-place release-2.0-cts release-2.0-route \
-        release-2.0-eco release-2.0-equivalence release-2.0-check release-2.0-floorplan release-2.0-edit release-2.0-layout release-2.0-checks release-2.0-picture \
+        release-2.0-eco release-2.0-equivalence release-2.0-check release-2.0-floorplan release-2.0-place-cases release-2.0-edit release-2.0-layout release-2.0-checks release-2.0-picture \
         signoff-2.0 signoff-2.0-run
 
 # the copy of release 1.3's sources, with a design file that names it and gives core_clk 909 ps
@@ -110,6 +110,10 @@ release-2.0-check: release-2.0-place
 
 release-2.0-floorplan: release-2.0-place
 	$(RELEASE_2_0_BASE_MAKE) check-floorplan check-floorplan-cases
+
+# the placement stage on a copy of release 2.0's floorplan with each broken case in tests/cases
+release-2.0-place-cases: release-2.0-place
+	$(RELEASE_2_0_BASE_MAKE) check-place-cases
 
 # the spare islands of release 1.2, at the grade's reach, on a copy of the database after the ECO stage
 RELEASE_2_0_SPARE_INPUTS = $(RELEASE_1_2_DIR)/spares.tcl $(RELEASE_1_2_DIR)/islands.tcl $(RELEASE_2_0_DIR)/settings.tcl \
