@@ -646,9 +646,10 @@ No port accepts a transfer while the logic behind it is in reset.
        COMMAND writes and WINDOW_CMD writes of 1 or 2 are refused. An access
        that waits for the core completes as refused.
      - The core leaves reset two or three ``core_clk`` cycles after the
-       rise, and STATUS[10] falls up to three ``cfg_clk`` cycles later. The
-       host reads STATUS until core_in_reset is 0 before its first COMMAND
-       or WINDOW_CMD access. Any other access in the first cycle after the
+       rise, and STATUS[10] falls up to three ``cfg_clk`` cycles later. A
+       COMMAND or WINDOW_CMD access before then may be refused or served, so
+       the host reads STATUS until core_in_reset is 0 before its first such
+       access. Any other access in the first cycle after the
        rise works normally. The first result beat after a core reset belongs
        to a command taken after it.
    * - ``cfg_rst_n``

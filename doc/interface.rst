@@ -191,7 +191,12 @@ An access is a level handshake on ``cfg_clk``:
 the time ``reg_ack`` rises. The port serves one access at a time, so two
 accesses cannot meet inside the block. The latency is not fixed. Writes to
 COMMAND and WINDOW_CMD are acknowledged only after the core has taken or
-refused them, which adds a few cycles of each clock.
+refused them, which adds a few cycles of each clock. With ``core_clk`` at
+1.0 ns or 909 ps and ``cfg_clk`` at 10 ns, ``reg_ack`` rises at the latest on
+the fifth rising edge of ``cfg_clk`` that finds ``reg_req`` high for a COMMAND
+or WINDOW_CMD write and on the first for any other access, that is within five
+``cfg_clk`` cycles of the rise of ``reg_req`` for such a write and within one
+for any other access.
 
 Registers
 ---------
@@ -477,7 +482,9 @@ and changes nothing else.
    * - 1
      - integrate
      - busy falls and integration_complete rises after LENGTH+1 blocks have
-       been integrated and written to the banks
+       been integrated and written to the banks. The core is idle from cycle
+       SPAN + 25, counted from the last block's hand-over as cycle 0 (section
+       Overrun), and STATUS shows it up to three ``cfg_clk`` cycles later.
    * - 2
      - solve
      - busy falls after the last sums beat has been accepted. Refused while
@@ -511,9 +518,8 @@ and beats of the band after that are ignored, including any beat past the
 A block is complete when its sample 7 has received 64 beats, or, if sample 7 is
 short, when the next sample of the band begins.
 
-The host must not start a sample of the selected band between its COMMAND
-write and the acknowledgement, because a sample whose beat 0 arrives in that
-interval may or may not be the first one captured.
+A sample of the selected band whose beat 0 arrives between the COMMAND write
+and its acknowledgement may or may not be the first one captured.
 
 Solve
 ~~~~~
@@ -666,7 +672,8 @@ is the only exception. ``res_valid`` does not depend on ``res_ready``, and
 ``res_ready`` may change in any cycle. The port neither drops nor repeats a
 beat, whatever ``res_ready`` does. Beats of one operation leave in order, and
 the port sends nothing but readout and sums beats. ``res_last`` marks the last
-beat of an operation and is low after reset.
+beat of an operation, is low after reset and has no meaning while
+``res_valid`` is low.
 
 .. list-table:: Readout, 1,028 beats
    :header-rows: 1
@@ -744,18 +751,21 @@ Framing errors
 A sample of the captured band with other than 64 beats is a framing error, and
 framing_error sets. A sample ends at the next beat of the band with
 ``stream_in_sos`` high. Beats past the 64th are discarded. A short sample still
-takes its place t in the block, and its missing words keep their old contents
-in the sample store. The host cannot know those contents, so the entries that
-involve the missing elements are undefined for that integration. The
+takes its place t in the block. The sample store writes word g of a sample,
+beats 2g and 2g+1 (elements 8g to 8g+7), with its beat 2g+1, so the words of a
+short sample that did not receive both beats keep their old contents. The host
+cannot know those contents, so the entries that involve any element of such a
+word are undefined for that integration. The
 integration is not stopped and no block is dropped for a framing error.
 framing_error marks the integration as bad.
 
-The capture checks each sample it takes until the sample ends, except the
-last sample of the integration. The last block is complete as soon as its
-sample 7 has 64 beats, and the capture stops there, so beats past the 64th of
-that sample are ignored and do not set framing_error. A short sample 7
-completes its block only when the next sample of the band begins, so the
-stream must go on until then, also after the last block.
+The capture checks each sample it takes until the sample ends. The last
+block is complete as soon as its sample 7 has 64 beats, and the capture stops
+there, so beats past the 64th of that sample are ignored and do not set
+framing_error. A short sample 7 completes its block only when the next sample
+of the band begins, so the stream must go on until then, also after the last
+block. A short sample 7 of the last block sets framing_error when the next
+sample of the band begins.
 
 Overrun
 -------
@@ -906,12 +916,10 @@ The core leaves reset two or three ``core_clk`` cycles after ``core_rst_n``
 rises, and the register port sees the release up to three ``cfg_clk`` cycles
 later, when STATUS[10] falls. A write to COMMAND, or of 1 or 2 to WINDOW_CMD,
 that starts between the rise of ``core_rst_n`` and a STATUS read showing
-core_in_reset = 0 may be refused or served, and the order is free. Such an
-access is refused when it starts within about three ``cfg_clk`` cycles of the
-release, so the host reads STATUS until core_in_reset is 0 before its first
-command. Any other access in the first cycle after ``core_rst_n`` rises works
-normally, and so does any access that starts after a STATUS read has shown
-core_in_reset = 0.
+core_in_reset = 0 may be refused or served, and the order is free, so the
+host reads STATUS until core_in_reset is 0 before its first command. Any other
+access in the first cycle after ``core_rst_n`` rises works normally, and so
+does any access that starts after a STATUS read has shown core_in_reset = 0.
 The first result beat after a core reset belongs to a command taken after
 it, and clipped stays 0 until a solve or readout taken after the reset
 clamps. The reset clears integration_complete, so a solve or readout is

@@ -685,8 +685,9 @@ specified in Titawin-ACM ports and registers, section Resets.
 
 The register port learns of the core's reset through a synchronizer, so it
 still sees the core in reset for up to three ``cfg_clk`` cycles after the core
-has left it. A COMMAND or WINDOW_CMD access in that time is refused, so the
-host reads STATUS until core_in_reset is 0 before its first such access.
+has left it. A COMMAND or WINDOW_CMD access in that time may be refused or
+served, so the host reads STATUS until core_in_reset is 0 before its first
+such access.
 
 Clock gating
 ------------
