@@ -303,3 +303,15 @@ this table. A change to rtl/ after the RTL freeze has a record of its own: rtl-0
      - sign-off drc pass
      - 21,406
      - signoff-14.rst
+   * - signoff-15
+     - da03fb2
+     - make signoff from a clean clone with the mended placement gate: SIGNOFF PASS for 1.0 to 1.3 and 2.0.1, every
+       recorded figure and the release table as in signoff-14, no unconstrained endpoint, 123 minutes
+     - 55,863
+     - +32.7
+     - 0
+     - +6.1 (FF)
+     - 0
+     - sign-off drc pass
+     - 21,406
+     - signoff-15.rst
